@@ -113,12 +113,11 @@ set_input_delay {*}$core -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 # rst_n is asserted asynchronously and reaches only the first stage of its
 # synchronizer, so its delay is bounded to one core period instead of being
-# timed to an edge. in shift it is an ordinary input at the slow clock.
-if {$mode ne "shift"} {
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-  # the synchronizer resolves the asynchronous edge, so there is no hold check
-  set_false_path -hold -from [get_ports rst_n]
-}
+# timed to an edge, in shift too, where that period is the slow one.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# the synchronizer resolves the asynchronous edge, so there is no hold check.
+# padding the path for one would break the bound above.
+set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
 # every path from hclk to clk ends in a synchronizer's first stage or in a

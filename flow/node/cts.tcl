@@ -115,11 +115,10 @@ write_db $build/cts_srams.odb
 # clock gates late in the cycle
 # the tree builder hangs a gate high above a subtree of its own, so that the
 # gate sees its clock some 200 ps before its registers. where the enable then
-# misses the gating check (the chain-out port gate, enabled from
+# misses the gating check (gates enabled from chain_in_valid or
 # chain_out_ready), the gate gets a flat subtree, one buffer for every few
-# dozen registers, and takes its clock from the main tree that much later, so
-# that its registers keep their arrival. a tap serves the registers within
-# 30 um of its first one, so that a lockup latch far away gets one of its own.
+# dozen registers within 30 um, and takes its clock from the main tree that
+# much later, so that its registers keep their arrival.
 proc subtree {net buffers_var sinks_var} {
   upvar $buffers_var buffers $sinks_var sinks
   foreach iterm [$net getITerms] {
@@ -304,8 +303,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # timing repair, setup at the slow corner and hold at the fast one
-repair_design
-repair_timing -setup -setup_margin 10
+# the margins leave room for the detours of the global route over the bank
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -157,8 +157,13 @@ foreach inst [concat $tiles $srams] {
 # routing layer is obstructed there
 set notch_x [expr {round($half_width * $dbu)}]
 set notch_y [expr {round($half_height * $dbu)}]
+# M4 and M5 carry the pins on the notch faces, so there the obstruction keeps
+# its spacing from them
+set pin_clearance [expr {round(0.3 * $dbu)}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 $notch_x $notch_y
+  set clearance [expr {$layer in {M4 M5} ? $pin_clearance : 0}]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 \
+    [expr {$notch_x - $clearance}] [expr {$notch_y - $clearance}]
 }
 
 # channels among the tiles above the spine

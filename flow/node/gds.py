@@ -29,7 +29,7 @@ top_index = layout.cell(top).cell_index()
 # cells from their own layouts
 # the cells are emptied and marked as ghosts, so that the library and the tile
 # fill them, while the vias of the DEF stay as they are. the SRAM has no
-# layout in the kit and keeps the pins of its LEF, as a black box.
+# layout in the kit and stays an empty cell, a black box for the checks.
 black_boxes = {"fakeram7_64x256"}
 for cell in layout.each_cell():
     if cell.cell_index() == top_index or cell.name.startswith("VIA") or cell.name in black_boxes:
@@ -38,9 +38,49 @@ for cell in layout.each_cell():
     cell.ghost_cell = True
 gds_options = db.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+library_cells = set()
 for vt in vts:
+    library = db.Layout()
+    library.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
+    library_cells |= {cell.name for cell in library.each_cell()}
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds", gds_options)
-layout.read(tile_gds, gds_options)
+
+# the tile's own vias share names with the top's, so every cell of the tile
+# that is not a library cell is read under a name of the tile's own
+tile = db.Layout()
+tile.read(tile_gds)
+for cell in tile.each_cell():
+    if cell.name not in library_cells and cell.name != "qrd_tile":
+        cell.name = f"qrd_tile_{cell.name}"
+tile_copy = os.path.join(os.path.dirname(gds_file), "qrd_tile_renamed.gds")
+tile.write(tile_copy)
+layout.read(tile_copy, gds_options)
+
+# the DEF reader flips a tile about its pins' bounding box, which its LEF
+# draws at the bottom edge alone, so each tile is set back to the lower left
+# corner that the DEF gives
+placements = {}
+with open(def_file) as text:
+    for line in text:
+        words = line.split()
+        if len(words) > 8 and words[0] == "-" and words[2] == "qrd_tile":
+            at = words.index("(")
+            placements.setdefault(int(words[at + 1]), []).append(int(words[at + 2]))
+def_dbu = 1000
+for instance in layout.cell(top).each_inst():
+    if instance.cell.name != "qrd_tile":
+        continue
+    box = instance.bbox()
+    x_def = round(box.left * layout.dbu * def_dbu)
+    bottom = box.bottom * layout.dbu * def_dbu
+    height = (box.top - box.bottom) * layout.dbu * def_dbu
+    wanted = [y for y in placements.get(x_def, []) if abs(y - bottom) < 1 or abs(y - (bottom + height)) < 1]
+    if len(wanted) != 1:
+        sys.exit(f"gds: no DEF place for the tile at {box.left * layout.dbu:.3f} {box.bottom * layout.dbu:.3f} um")
+    shift = round((wanted[0] / def_dbu - box.bottom * layout.dbu) / layout.dbu)
+    if shift:
+        trans = instance.trans
+        instance.trans = db.Trans(trans.rot, trans.is_mirror(), trans.disp + db.Vector(0, shift))
 
 merged = db.Layout()
 merged.dbu = layout.dbu
@@ -48,7 +88,8 @@ merged_top = merged.create_cell(top)
 merged_top.copy_tree(layout.cell(top))
 
 empty = sorted({merged.cell(index).name for index in merged_top.each_child_cell()
-                if merged.cell(index).is_empty() and not merged.cell(index).name.startswith("VIA")})
+                if merged.cell(index).is_empty() and not merged.cell(index).name.startswith("VIA")
+                and merged.cell(index).name not in black_boxes})
 if empty:
     sys.exit(f"gds: no layout for {len(empty)} cells: {' '.join(empty[:10])}")
 

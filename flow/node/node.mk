@@ -64,3 +64,22 @@ node-signoff: $(NODE_BUILD)/final.gds
 $(NODE_BUILD)/%.png: $(NODE_BUILD)/%.def flow/node/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/node/picture.tcl > $(NODE_BUILD)/picture.log 2>&1
+
+# supply bumps
+# the drop analysis feeds each rail at the M9 straps under its bumps, which
+# the configuration lists. node-bumps writes them, bumps-check-node fails when
+# the committed list and the floorplan's straps differ.
+.PHONY: node-bumps bumps-check-node bumps-check-node-negative
+node-bumps: $(NODE_BUILD)/floorplan.def
+	$(PYTHON) flow/node/bumps.py $< signoff/qrd_node.toml
+
+bumps-check-node: $(NODE_BUILD)/floorplan.def
+	$(PYTHON) flow/node/bumps.py $< signoff/qrd_node.toml --check
+
+# one feed point moved by a track must be caught
+bumps-check-node-negative: $(NODE_BUILD)/floorplan.def
+	@mkdir -p $(BUILD)/checks/bumps
+	@sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.000, /' signoff/qrd_node.toml > $(BUILD)/checks/bumps/moved.toml
+	@test $$(diff signoff/qrd_node.toml $(BUILD)/checks/bumps/moved.toml | grep -c '^<') -eq 1
+	@if $(PYTHON) flow/node/bumps.py $< $(BUILD)/checks/bumps/moved.toml --check; then \
+	  echo "bumps: the moved source is not caught"; exit 1; else echo "bumps: the moved source is caught"; fi

@@ -20,21 +20,6 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 set_thread_count 4
 write_db $build/route.odb
 
-# timing repair on the extracted routes
-# the changed nets lose their wires and are routed again
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental
-set_thread_count 8
-detailed_route -output_drc $reports/route_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set_thread_count 4
-write_db $build/route_eco.odb
-
 # fill
 # the empty rows of the southeast quarter take the widest spacer first, which
 # keeps the instance count down
