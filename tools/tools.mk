@@ -10,6 +10,8 @@ EQUIV_EXE ?= eqcheck
 SYNTH = SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 SIM = $(SIM_EXE) sim
+# a simulation on THREADS threads, its model built on as many
+SIM_PARALLEL = $(SIM) --threads $(THREADS) --build-threads $(THREADS)
 VERILATE = $(SIM_EXE) verilate
 EQUIV = $(EQUIV_EXE) --config
 
