@@ -15,6 +15,7 @@ export FLOW_HOME
 -include flow/tile/tile.mk
 -include flow/node/node.mk
 -include flow/checks.mk
+-include flow/checks/scan_node.mk
 -include flow/ci.mk
 
 SIGNOFF_JOBS ?= 4
@@ -22,7 +23,7 @@ CI_BUILD := $(BUILD)/ci
 
 .PHONY: all model ci ci-model ci-function ci-function-tile ci-function-node ci-tile ci-node signoff signoff-tile signoff-node clean
 
-all: model tile-route node-place
+all: model tile-route node-route
 
 model: model-test model-vectors-check schedule-model
 
@@ -43,21 +44,22 @@ ci-function-tile:
 
 ci-function-node:
 	mkdir -p $(CI_BUILD)
-	signoff run signoff/qrd_node.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_BUILD)/node-function > $(CI_BUILD)/node-function.log 2>&1 || { tail -30 $(CI_BUILD)/node-function.log; exit 1; }
+	signoff run signoff/qrd_node.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/node-function > $(CI_BUILD)/node-function.log 2>&1 || { tail -30 $(CI_BUILD)/node-function.log; exit 1; }
 	tail -3 $(CI_BUILD)/node-function.log
 
 ci-tile:
 	$(MAKE) -j 1 tile-route tile-views tile-early floorplan-check-tile scan-shift-tile flow-gate-tile equiv-tile
 
 ci-node:
-	$(MAKE) -j 1 node-place node-early floorplan-check-node xcheck-node flow-gate-node equiv-node
+	$(MAKE) -j 1 node-route node-early floorplan-check-node bumps-check-node bumps-check-node-negative \
+	  xcheck-node scan-shift-node scan-shift-node-negative drc-markers-cases flow-gate-node flow-gate-node-negative equiv-node
 
 # full sign-off of every level, outside CI
 signoff: signoff-tile signoff-node
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
-signoff-node: node-signoff floorplan-check-node xcheck-node
+signoff-node: node-signoff floorplan-check-node bumps-check-node xcheck-node scan-shift-node
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,10 +5,10 @@ The sign-off command covers placement legality, the grid, routing, timing and
 the benches. The checks in this manual cover what it does not measure: the
 floorplan targets of ``qrd_tile`` and ``qrd_node``, the flow's routing
 settings, the scan structure, a four-state simulation of the node's resets and
-a shift through the tile's scan chains. Each check prints every figure it
-holds, one line a figure, and exits with status 1 on any miss. A check that
-cannot run (no layout, a line it cannot read, a simulator that stops early)
-fails as well.
+a shift through the scan chains of the tile and the node. Each check prints
+every figure it holds, one line a figure, and exits with status 1 on any miss.
+A check that cannot run (no layout, a line it cannot read, a simulator that
+stops early) fails as well.
 
 The checks read layouts that the flow has built and never build one. Their
 own files are written under ``build/checks``.
@@ -25,6 +25,10 @@ target                         reads                                            
 ``xcheck-node-negative``       a short reset and a copy of the gather block       both runs fail
 ``scan-shift-tile``            the tile's stitched layout                         every chain shifts intact
 ``scan-shift-tile-negative``   the same netlist with one scan enable tied low     the broken chain fails
+``scan-shift-node``            the routed layouts of the node and the tile, and   every chain shifts intact
+                               their stitch records
+``scan-shift-node-negative``   the same netlists, one tile with a scan enable     that tile's chain alone
+                               tied low                                           fails
 =============================  =================================================  ===========================
 
 ``TILE_CHECK_DEF`` and ``NODE_CHECK_DEF`` select another layout, for example
@@ -216,6 +220,26 @@ chain and, for a broken chain, the delay that its output does fit.
 the netlist to 0. That flop then captures its functional input, and the chain
 that holds it must fail.
 
+``scan-shift-node`` shifts the node's 17 chains in the same way, with every
+tile simulated as the tile's own routed netlist. Both netlists are written
+from the routed DEFs (``SCAN_NODE_DEF`` and ``SCAN_NODE_TILE_DEF``, by default
+``final.def`` of each level), and fill, decap and tap cells are left out. A
+node chain's length is its own flops plus the tile chains that it passes, each
+as traced in the tile's layout, and its inversions add up in the same way.
+Before the simulation starts, each length must equal the one given by the
+stitch records (``scan_chains.tsv`` beside each DEF). The SRAMs run as the
+project's model, which lies off the chains. The bench
+``flow/checks/qrd_node_shift_tb.sv`` drives ``clk`` and ``hclk`` with one
+10 ns waveform, holds both resets asserted and the functional inputs at 0, and
+checks every chain as the tile's bench does. A simulation that has not ended
+after ``SCAN_NODE_TIMEOUT`` (1200 s) fails. The whole node runs in about 10 s
+on two threads and takes 1.4 GB. Its files are written under
+``build/scan_node``.
+
+``scan-shift-node-negative`` gives the first tile instance of the node's
+netlist a copy of the tile whose first scan flop has its scan enable tied to
+0. The node chain through that tile must fail and the 16 others must pass.
+
 Limits
 ------
 
@@ -232,8 +256,10 @@ Limits
   chain.
 * The reset check runs one idle stimulus on the RTL. It does not run on a
   netlist, with traffic in flight, or from a start state other than X.
-* The shift simulation runs the tile alone, without timing, and only after
-  the chains are stitched. The node's 17 chains are not simulated.
+* The shift simulations run without timing and only after the chains are
+  stitched. They shift and never capture, so the functional paths into the
+  flops, the SRAMs and the crossings between ``clk`` and ``hclk`` are not
+  exercised.
 
 Equivalence and flow gate
 -------------------------
@@ -242,17 +268,23 @@ Two more checks read the flow's last results: a proof that the last netlist
 of each level equals its RTL, and a gate on the layout database. They write
 their files under ``build/ci``.
 
-=========================  ===================================================  ===============================
-target                     reads                                                passes when
-=========================  ===================================================  ===============================
-``equiv-tile``             ``build/qrd_tile/final.v``, the tile RTL             the proof ends equivalent
-``equiv-node``             ``build/qrd_node/final.v``, or a netlist written     the proof ends equivalent
-                           from ``placed.odb``, the node RTL
-``equiv-tile-negative``    the tile's netlist with one AND2 turned into an OR2  a difference is proven
-``flow-gate-tile``         ``final.odb`` of the tile, else ``placed.odb``       no item fails
-``flow-gate-node``         ``final.odb`` of the node, else ``placed.odb``       no item fails
-``flow-gate-negative``     a faulty copy of the tile's database and SDC         sdc, placement and supply fail
-=========================  ===================================================  ===============================
+=============================  ===================================================  ===============================
+target                         reads                                                passes when
+=============================  ===================================================  ===============================
+``equiv-tile``                 ``build/qrd_tile/final.v``, the tile RTL             the proof ends equivalent
+``equiv-node``                 ``build/qrd_node/final.v``, or a netlist written     the proof ends equivalent
+                               from ``placed.odb``, the node RTL
+``equiv-tile-negative``        the tile's netlist with one AND2 turned into an OR2  a difference is proven
+``flow-gate-tile``             ``final.odb`` of the tile, else ``placed.odb``       no item fails
+``flow-gate-node``             ``final.odb`` of the node, else ``placed.odb``       no item fails
+``flow-gate-negative``         a faulty copy of the tile's database and SDC         sdc, placement and supply fail
+``flow-gate-node-negative``    the node's database with only ``ahb_haddr``          ``unconstrained`` fails
+                               listed as unread
+``drc-markers-cases``          the marker cases in ``tests/cases/drc_markers``      each marker is sorted as listed
+``bumps-check-node``           the node's floorplan DEF and the bump sources        the sources equal the straps
+                               of ``signoff/qrd_node.toml``                         under the bumps
+``bumps-check-node-negative``  the same with one feed point moved                   the difference is caught
+=============================  ===================================================  ===============================
 
 Equivalence
 ~~~~~~~~~~~
@@ -291,16 +323,28 @@ item                how it is measured                                         l
 ``sdc``             warnings of ``read_sdc``, among them names that match      0
                     nothing
 ``unconstrained``   counts of ``check_setup``: unconstrained endpoints,        0
-                    unclocked registers, ports without delay, loops
+                    unclocked registers, ports without delay, loops. inputs
+                    listed as ``unread_input`` under ``[[allow]]`` in the
+                    sign-off configuration are left out
 ``placement``       faults of ``check_placement``, and macros that are not     0
                     placed, leave the die or overlap
 ``supply``          power and ground pins of every instance that are not on    0
                     ``VDD`` or ``VSS``
 ``unrouted``        nets of two pins or more without wires                     0
-``drc``             violations counted by the router's check                   0
+``drc``             violations counted by the router's check, less the         0
+                    markers on the die's inner faces
 ``setup``           worst setup slack at the slow corner (SS)                  0 ps or more
 ``hold``            worst hold slack at the fast corner (FF)                   0 ps or more
 ==================  =========================================================  ==================
+
+The router takes the notch of the node's L-shaped die for an obstruction,
+so every port on a notch face touches it and draws a marker of zero width
+(within 5 nm) on that face. ``flow/ci/drc_markers.py`` counts these apart:
+a marker is set aside only when its sources are nets and the unnamed
+obstruction, and its box lies on an edge of the die polygon that is not on
+the die's bounding box. Every other marker counts, and a report line that
+the script cannot read fails the item. The sign-off's own routing check
+reads none of these markers as violations.
 
 On a placed database ``unrouted`` and ``drc`` are not checked, and neither is
 ``hold``, because clocks are ideal before the clock tree and hold is repaired
@@ -314,6 +358,26 @@ row for it and the figure is no worse than the row's. A row has the key
 
 A count may be at most the row's figure and a slack (in ps) at least the
 row's. A row with a flow key that cannot be read fails the gate.
+
+``flow-gate-node-negative`` runs the node's gate with only ``ahb_haddr``
+listed as unread, and the 47 other unread input bits must fail
+``unconstrained``. ``drc-markers-cases`` sorts a report with two notch
+markers and three violations (a short between nets, a marker that reaches
+0.4 um into the notch, a zero-width marker on an outer edge), and a report
+cut short must stop the script.
+
+Bump sources
+~~~~~~~~~~~~
+
+The node's drop is analysed with the supply fed at its bumps, which the
+sign-off configuration lists as feed points on M9. ``flow/node/bumps.py``
+writes them from the floorplan's DEF: 16 um bumps on a 43.2 um grid for each
+rail, VDD midway between two VDD straps and with a row over the centres of
+the upper tile row, VSS offset by 16.2 um across and 21.6 um up. A bump is
+kept when its pad lies wholly inside the die, and each strap of its rail that
+lies under the whole pad gets a point every 2 um. A bump without such a
+strap stops the script. ``bumps-check-node`` writes the list again and fails
+when it differs from the committed one, and its negative moves one point.
 
 ``flow-gate-negative`` moves the first logic cell of the tile's database by
 half a site, disconnects the VDD pin of the second, and adds a delay on a

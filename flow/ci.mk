@@ -122,7 +122,7 @@ ci_routed = $(if $(filter %/final.odb,$(1)),1,0)
 define ci_gate
 	@mkdir -p $(2)
 	@test -f $(3) || { echo "flow gate: no database $(3)"; exit 1; }
-	@set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) CORNERS="slow fast" GATE_DESIGN=$(1) GATE_DB=$(3) \
+	@set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) CORNERS="slow fast" GATE_DESIGN=$(1) GATE_DB=$(3) \
 	  GATE_ROUTED=$(call ci_routed,$(3)) GATE_SPEF=$(basename $(3)).spef GATE_SDC=$(4) GATE_PENDING=$(GATE_PENDING) \
 	  GATE_REPORTS=$(2) $(5) $(PNR) flow/ci/flow_gate.tcl 2>&1 | tee $(2)/gate.log \
 	  | grep -v -e '^\[INFO' -e '^read ' -e '^wrote ' -e '^generated-by' -e '^Total ' -e '^ *M[0-9]' -e '^---' -e '^ *[0-9]*$$' -e '^Up-via'
@@ -132,8 +132,24 @@ endef
 flow-gate-tile:
 	$(call ci_gate,qrd_tile,$(CI_TILE)/gate,$(call ci_last_db,$(TILE_BUILD)),$(TILE_SDC),GATE_FLOW=flow/tile ASAP7_VT="$(TILE_VT)")
 
+# inputs that the sign-off configuration allows as unread
+ci_unread = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(n for a in tomllib.load(open(sys.argv[1], "rb")).get("allow", []) if a["what"] == "unread_input" for n in a["names"]))' $(1))
+
+GATE_UNREAD_NODE ?= $(call ci_unread,signoff/qrd_node.toml)
+
 flow-gate-node:
-	$(call ci_gate,qrd_node,$(CI_NODE)/gate,$(call ci_last_db,$(NODE_BUILD)),$(NODE_SDC),GATE_FLOW=flow/node ASAP7_VT="$(NODE_VT)" TILE_VIEWS=$(CI_TILE_VIEWS))
+	$(call ci_gate,qrd_node,$(CI_NODE)/gate,$(call ci_last_db,$(NODE_BUILD)),$(NODE_SDC),GATE_FLOW=flow/node ASAP7_VT="$(NODE_VT)" TILE_VIEWS=$(CI_TILE_VIEWS) GATE_UNREAD="$(GATE_UNREAD_NODE)")
+
+# with only the address bits listed as unread, the other unread inputs must
+# fail the gate
+.PHONY: flow-gate-node-negative
+flow-gate-node-negative:
+	@$(MAKE) --no-print-directory flow-gate-node GATE_UNREAD_NODE="ahb_haddr" CI_NODE=$(CI_NODE)/gate_unread \
+	  > $(CI_REAL)/gate_unread.out 2>&1; status=$$?; grep -e '^FAIL' -e '^flow gate' $(CI_REAL)/gate_unread.out; \
+	  test $$status -ne 0 && grep -q -E '^FAIL +unconstrained +47,' $(CI_REAL)/gate_unread.out \
+	  || { echo "flow gate negative: the unread inputs were not caught"; exit 1; }
+	@echo "flow gate negative: inputs missing from the unread list fail the gate"
+
 
 # a copy of the tile's database with a cell off its site and a VDD pin
 # disconnected, and a copy of its SDC with a port that does not exist. the
@@ -157,3 +173,13 @@ flow-gate-negative:
 	  for item in placement supply sdc; do \
 	    grep -q -E "^FAIL +$$item " $(GATE_FAULT)/gate.out || { echo "flow gate negative: no failure of $$item"; exit 1; }; done
 	@echo "flow gate negative: failed on placement, supply and sdc as expected"
+
+# the sorting of router markers on the die's inner faces, against cases
+DRC_CASES := tests/cases/drc_markers
+.PHONY: drc-markers-cases
+drc-markers-cases:
+	@$(PYTHON) flow/ci/drc_markers.py $(DRC_CASES)/mixed.rpt $(DRC_CASES)/l_die.def | diff - $(DRC_CASES)/expected.txt \
+	  || { echo "drc markers: the mixed case is sorted wrongly"; exit 1; }
+	@if $(PYTHON) flow/ci/drc_markers.py $(DRC_CASES)/broken.rpt $(DRC_CASES)/l_die.def > /dev/null 2>&1; then \
+	  echo "drc markers: the broken report is not refused"; exit 1; fi
+	@echo "drc markers: cases pass"
