@@ -167,6 +167,7 @@ foreach net [$block getNets] {
 }
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set gate_fanout 24
+set gate_taps 8
 set gate_reach [expr {30 * [$block getDbUnitsPerMicron]}]
 foreach gate $late_gates {
   set gclk [[$gate findITerm GCLK] getNet]
@@ -235,6 +236,7 @@ foreach gate $late_gates {
   }
   lappend groups $group
   set taps 0
+  set tap_insts {}
   foreach group $groups {
     set x 0
     set y 0
@@ -254,7 +256,43 @@ foreach gate $late_gates {
     foreach sink $group {
       $sink connect $net
     }
+    lappend tap_insts $tap
     incr taps
+  }
+
+  # a gate drives a few taps at most, so a long column of registers gets a
+  # level of branch buffers between gate and taps
+  if {[llength $tap_insts] > $gate_taps} {
+    set ordered [lsort -command {apply {{a b} {
+      set pa [$a getLocation]
+      set pb [$b getLocation]
+      expr {[lindex $pa 1] != [lindex $pb 1] ? ([lindex $pa 1] < [lindex $pb 1] ? -1 : 1) : ([lindex $pa 0] < [lindex $pb 0] ? -1 : 1)}
+    }}} $tap_insts]
+    set branches 0
+    for {set first 0} {$first < [llength $ordered]} {incr first $gate_taps} {
+      set chunk [lrange $ordered $first [expr {$first + $gate_taps - 1}]]
+      set x 0
+      set y 0
+      foreach tap $chunk {
+        lassign [$tap getLocation] tx ty
+        incr x $tx
+        incr y $ty
+      }
+      set name [string map {. _ [ _ ] _ \\ _} [$gate getName]]_branch_$branches
+      set branch [odb::dbInst_create $block $tap_master $name]
+      $branch setLocation [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]
+      $branch setPlacementStatus PLACED
+      [$branch findITerm A] connect $gclk
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$branch findITerm Y] connect $net
+      foreach tap $chunk {
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
+      }
+      incr branches
+    }
+    puts [format "cts: %s gets %d branch buffers over its %d taps" [$gate getName] $branches [llength $tap_insts]]
   }
   set x 0
   set y 0

@@ -46,8 +46,12 @@ $(NODE_BUILD)/cts.odb: $(NODE_BUILD)/placed.def flow/node/cts.tcl
 $(NODE_BUILD)/groute_repaired.odb: $(NODE_BUILD)/cts.odb flow/node/groute.tcl
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" $(PNR) flow/node/groute.tcl > $(NODE_BUILD)/groute.log 2>&1
 
-$(NODE_BUILD)/final.def: $(NODE_BUILD)/groute_repaired.odb flow/node/route.tcl
+$(NODE_BUILD)/route.odb: $(NODE_BUILD)/groute_repaired.odb flow/node/route.tcl
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" $(PNR) flow/node/route.tcl > $(NODE_BUILD)/route.log 2>&1
+
+# hold is repaired once more on the extracted routes, at every corner
+$(NODE_BUILD)/final.def: $(NODE_BUILD)/route.odb flow/node/eco.tcl
+	$(NODE_LAYOUT) CORNERS="slow typical fast" $(PNR) flow/node/eco.tcl > $(NODE_BUILD)/eco.log 2>&1
 
 $(NODE_BUILD)/final.gds: $(NODE_BUILD)/final.def flow/node/gds.py $(TILE_GDS)
 	$(NODE_LAYOUT) TILE_GDS=$(TILE_GDS) $(PYTHON) flow/node/gds.py $< $@ qrd_node > $(NODE_BUILD)/gds.log 2>&1

@@ -1,0 +1,62 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/libs.tcl
+set build $::env(NODE_BUILD)
+
+read_db $build/route.odb
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(NODE_SDC)
+set reports $build/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# hold on the extracted routes
+# the earlier stages repair hold on estimates at FF. on the extracted routes a
+# few port registers of the chain input miss hold at SS by some ps, because
+# each corner's port budget refers to a register near that corner's mean
+# clock arrival. every corner is loaded here, and the margin leaves room for
+# the sign-off's own extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach role $corners {
+  report_checks -path_delay min -scenes $role -format end -group_path_count 5 -digits 1
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+set_thread_count 8
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set_thread_count 4
+write_db $build/eco.odb
+
+# fill
+# the empty rows of the southeast quarter take the widest spacer first, which
+# keeps the instance count down
+filler_placement [concat {*}[lmap vt $vts {list DECAPx10_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement -verbose
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# checks and reports
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach role $corners {
+  read_spef -corner $role $build/final.spef
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_clock_skew -digits 1 > $reports/final_skew.rpt
+foreach role $corners {
+  report_checks -path_delay min_max -scenes $role -format end -group_path_count 3 -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_cell_usage
