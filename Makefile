@@ -16,6 +16,7 @@ export FLOW_HOME
 -include flow/node/node.mk
 -include flow/checks.mk
 -include flow/checks/scan_node.mk
+-include flow/flat/flat.mk
 -include flow/ci.mk
 
 SIGNOFF_JOBS ?= 4
@@ -52,14 +53,15 @@ ci-tile:
 
 ci-node:
 	$(MAKE) -j 1 node-route node-early floorplan-check-node bumps-check-node bumps-check-node-negative \
-	  xcheck-node scan-shift-node scan-shift-node-negative drc-markers-cases flow-gate-node flow-gate-node-negative equiv-node
+	  xcheck-node scan-shift-node scan-shift-node-negative drc-markers-cases flow-gate-node flow-gate-node-negative \
+	  flat-timing flat-timing-negative equiv-node
 
 # full sign-off of every level, outside CI
 signoff: signoff-tile signoff-node
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
-signoff-node: node-signoff floorplan-check-node bumps-check-node xcheck-node scan-shift-node
+signoff-node: node-signoff floorplan-check-node bumps-check-node xcheck-node scan-shift-node flat-timing
 
 clean:
 	rm -rf $(BUILD)/*

@@ -384,3 +384,32 @@ half a site, disconnects the VDD pin of the second, and adds a delay on a
 port that does not exist to a copy of the SDC. The gate must fail on
 ``sdc``, ``placement`` and ``supply``. The moved cell also gives router
 violations.
+
+Flat timing
+-----------
+
+``flat-timing`` times the node flat through its ten tiles at SS and FF, each
+corner in a session of its own, and ``flow/flat/flat.mk`` holds its targets.
+A session reads the corner's LVT and SLVT Liberty and the SRAM's typical
+view, the node's routed netlist and SPEF, and the tile's routed netlist with
+one copy of the tile's SPEF for each tile instance (``read_spef -path``).
+The constraints are the node SDC in ``func`` mode with propagated clocks.
+They are first resolved on the node with the tiles' timing views, as in the
+node's flow and sign-off, and written out with the reference pins that they
+chose, because the tiles' registers would otherwise move the mean clock
+arrival that the port budgets refer to.
+
+The check reports the worst setup and hold of all paths, of the paths into
+and out of the tiles and of the paths inside them. ``flow/flat/stages.py``
+traces the scatter path back from every tile input register and the gather
+path back from the chain-out port registers, through combinational cells and
+across the tile pins, and counts the register stages. Each path must take
+exactly four edges with a register of each stage's role, and each stage is
+then timed on its own. The check fails on any negative slack, a path of
+other than four edges, a missing file, a report line that it cannot read, a
+warning while the constraints are read, or drivers without parasitics above
+1% of the cells of the top or of a tile. It writes ``build/flat/flat_timing.txt``.
+
+``flat-timing-negative`` plants three faults: an extra register in front of
+one tile's ``in_data`` pins, a bypassed channel register, and a clock of
+560 ps. Each must fail with its own message and no other.
