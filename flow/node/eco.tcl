@@ -12,6 +12,17 @@ read_sdc $::env(NODE_SDC)
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# port hold margin
+# the sign-off resolves the reference register of the port budgets in its own
+# timer, and its register has clocked up to 15 ps away from this one's, so
+# here the inputs' hold budgets start 20 ps earlier. the margin lives in this
+# stage alone.
+set port_margin -20
+foreach {reference ports} [list $core $chain_inputs $core $estimator_inputs $core $core_scan_inputs \
+    $fabric $fabric_inputs $fabric [get_ports {scan_in[16]}]] {
+  set_input_delay {*}$reference -min $port_margin $ports
+}
+
 # hold on the extracted routes
 # the earlier stages repair hold on estimates at FF. on the extracted routes a
 # few port registers of the chain input miss hold at SS by some ps, because
