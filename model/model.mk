@@ -18,8 +18,10 @@ model-test:
 	! $(PYTHON) model/test_model.py --inject-fault phase > $(MODEL_BUILD)/fault_phase.log
 	grep -q '^FAIL decomposition: AssertionError' $(MODEL_BUILD)/fault_phase.log
 
-# the committed vectors must equal a fresh run
+# the committed vectors must equal a fresh run. the other cases in
+# tests/cases belong to the checks and are not the model's.
 model-vectors-check:
 	@mkdir -p $(MODEL_BUILD)
 	$(PYTHON) model/gen_vectors.py $(MODEL_BUILD)/cases
-	diff -r -x README.rst -x checks $(MODEL_BUILD)/cases tests/cases
+	diff <(ls $(MODEL_BUILD)/cases) <(cd tests/cases && ls *.hex)
+	@for file in $(MODEL_BUILD)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
