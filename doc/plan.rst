@@ -205,15 +205,16 @@ The tile is a rectangle drawn at 68% utilization from its synthesized area
 spine. Tiles above the spine are placed R0 and tiles below it MX.
 
 The node is the bounding box less its southwest quarter, where the channel
-estimator sits. A spine about 100 um tall runs along the bottom of the north
-half from the chain-in pins on the west edge to the chain-out pins on the east
-edge. The 13 SRAMs sit in the spine above the inner corner in two rows of
-facing pairs (R0 and MY, pins toward a slot of about 20 um), and the slot
-holds the column read registers of its macros. With 10 tiles, six sit above
-the spine in two rows of three and four in the southeast quarter in two
-columns, and the outline is 530.5 x 604.8 um (run node_place_01e). The
-floorplan script computes these positions from the macro sizes and the tile
-count. The control and status block sits in a strip along the north edge.
+estimator sits. A spine runs along the bottom of the north half from the
+chain-in pins on the west edge to the chain-out pins on the east edge. The 13
+SRAMs sit in the spine above the inner corner in two rows of facing pairs (R0
+and MY, pins toward a slot of 28 um), and the slot holds the column read
+registers of its macros. With 10 tiles, eight sit above the spine in two rows
+of four and two in the southeast quarter in one column, and the outline is
+530.5 x 656.6 um (run node_route_02). The floorplan script computes these
+positions from the macro sizes and the tile count. The control and status
+block sits in a strip along the north edge. The ports of the estimator and of
+the core clock stand on the notch faces.
 
 Clocks, scan and power
 ----------------------
@@ -231,12 +232,28 @@ CORDIC stage registers by stage valid, the register file banks and the wide
 pipeline registers of the scatter and gather paths.
 
 The tile has four scan chains, stitched by location after global placement.
+The node has 17. Ten ``clk`` chains each pass through one tile's four chains
+in turn, six carry the node's own ``clk`` flops in strips, and one carries the
+``hclk`` flops. A lockup latch stands wherever a chain changes clock branch or
+enters or leaves a tile.
 The sign-off modes hold ``scan_en`` by case analysis (0 in ``func``, 1 in
 ``shift``), and the flow's own SDC leaves it free, so that shift paths get
 hold repair and ``scan_en`` gets its own buffer tree.
 
 The tile's grid has M1 and M2 rails and M5 and M6 straps, with supply pins on
-M6. The node's grid is a mesh on M8 and M9 with M7 straps onto the tiles' M6
-pins and the top's rows, and M5 straps over the SRAMs. The 3% static drop is
-shared as 0.5% in the tile and 2.5% in the node, because the drops add. The
-routed tile draws 20.5 mW at TT and drops 0.23% (run tile_route_01).
+M6. The node's grid is a mesh of 2 um straps every 10.8 um on M8 and M9, with
+M7 straps onto the tiles' M6 pins and the top's rows, and M5 and M6 straps
+over the SRAMs. It is fed from bumps on a 43.2 um grid for each rail. The 3%
+static drop is shared as 0.5% in the tile and 2.5% in the node, because the
+drops add. The routed tile draws 20.5 mW at TT and drops 0.23% (run
+tile_route_01).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``eaaa382``, the last change to ``rtl/``. The
+full sign-off runs of both levels (tile_route_01, node_route_02) and flat
+timing across the tile boundary (flat_timing_01) called for no further
+change, and the mutant survivors are answered by tests. From here an RTL change needs
+a reason from a report, a review or a failing test, and is listed in this
+section with that reason and its commit.

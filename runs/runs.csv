@@ -18,3 +18,13 @@ tile_route_01,tile,signoff,23.0,0,9.1,0,0,46317,7364.1,a6e4cf5,SIGNOFF PASS with
 node_place_02,node,place,0.0,0,9.9,,,55587,,143c4be,N_TILES=10; CI flow on a clean clone with the SRAM slots at 28 um and estimator and clock pins on the notch faces; outline 530.496 x 639.360 um; 8.9% SLVT; 17 scan chains; ideal clock
 node_route_01,node,route,-79.4,,-5.7,0,16,,,21014f6,N_TILES=10; uncommitted node RTL (sources 04372cd3f6b0); 49 unconstrained endpoints; spacing violations between SRAM pins in the bank
 node_route_01b,node,route,,,,,723,,,eaaa382,wider SRAM slots and pins off the notch faces; 414 shorts on M6 over the bank; not converging
+node_route_01,node,synth,,,,,,31814,,abe8ce8,layout scripts of the working tree then; node RTL sources ad2f3bd6fe07; 10661 flops; N_TILES=10; LVT and SLVT; routed tile views
+node_route_01,node,place,42.1,0,11.2,,,55016,9486,abe8ce8,17 scan chains stitched (10 through the tiles); 79 lockup latches; outline 530.496 x 656.640 um; ideal clock
+node_route_01,node,cts,0.0,0,10.0,,,58124,8619,abe8ce8,clk and hclk trees; SRAM clocks on the register tree; two clock gates flattened; hold at FF
+node_route_01,node,groute,2.3,0,9.1,20,,62408,9408,abe8ce8,M2-M7; overflow 3 tracks before repair and 20 after; two rounds of repair
+node_route_01,node,route,-0.7,-0.7,8.2,,520,62408,9408,abe8ce8,all 520 router markers at the 260 pins on the notch faces; 600720 fill cells; utilization 38%
+node_route_02,node,synth,,,,,,31814,,436fb5d,N_TILES=10; 10661 flops; LVT and SLVT; RTL of eaaa382
+node_route_02,node,place,0.0,0,11.2,,,55035,9569,436fb5d,17 scan chains (10 through the tiles); outline 530.496 x 656.640 um; ideal clock
+node_route_02,node,cts,0.0,0,10.0,,,57920,8743,436fb5d,clk and hclk trees; four clock gates flattened, two of them with branch buffers; hold at FF
+node_route_02,node,groute,-13.7,-14.0,8.8,10,,59609,9270,436fb5d,10 gcell edges over the adjusted capacity with free tracks; two rounds of repair
+node_route_02,node,route,0.0,0,9.1,,0,59746,9284,436fb5d,after the hold stage on extracted routes (137 buffers); 520 router markers on the notch faces set apart; setup 0.0 is a lockup latch borrowing
