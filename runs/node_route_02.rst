@@ -52,15 +52,15 @@ Results
 Setup is at SS and hold at FF, both from the flow's own reports. Cells leave
 out macros, taps and fill, and the area leaves out the same.
 
-=========  ========  =======  ========  ========  =====  ======  =======
-stage      WNS (ps)  TNS      hold      overflow  DRC    cells   area
-=========  ========  =======  ========  ========  =====  ======  =======
-synthesis                                                31,814
-placement  0.0       0        +11.2                      55,035  9,569
-clock      0.0       0        +10.0                      57,920  8,743
-global     -13.7     -14.0    +8.8      10                59,609  9,270
-routed     0.0       0        +9.1                0      59,746  9,284
-=========  ========  =======  ========  ========  =====  ======  =======
+=========  ========  =====  =====  ========  ===  ======  =====
+stage      WNS (ps)  TNS    hold   overflow  DRC  cells   area
+=========  ========  =====  =====  ========  ===  ======  =====
+synthesis                                         31,814
+placement  0.0       0      +11.2                 55,035  9,569
+clock      0.0       0      +10.0                 57,920  8,743
+global     -13.7     -14.0  +8.8   10             59,609  9,270
+routed     0.0       0      +9.1             0    59,746  9,284
+=========  ========  =====  =====  ========  ===  ======  =====
 
 The worst setup of 0.0 ps is a scan lockup latch that borrows time. The
 global route left 10 gcell edges over their adjusted capacity, each with free
