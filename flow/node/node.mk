@@ -8,7 +8,7 @@ NODE_CORNERS ?= slow fast
 TILE_GDS ?= $(BUILD)/qrd_tile/final.gds
 NODE_SOURCES := $(wildcard rtl/common/*.sv) $(wildcard rtl/node/*.sv)
 TILE_VIEWS ?= $(BUILD)/qrd_tile/views
-NODE_TILE_LIB = $(firstword $(wildcard $(TILE_VIEWS)/qrd_tile_ss.lib $(TILE_VIEWS)/qrd_tile_SS.lib) $(TILE_VIEWS)/qrd_tile_SS.lib)
+NODE_TILE_LIB = $(TILE_VIEWS)/qrd_tile_ss.lib
 NODE_MACRO_LIBS = $(NODE_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 NODE_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT="$(NODE_VT)" NODE_BUILD=$(NODE_BUILD) NODE_SDC=$(NODE_SDC) TILE_VIEWS=$(TILE_VIEWS)
 NODE_FLOORPLAN_SCRIPTS := $(addprefix flow/node/,floorplan.tcl libs.tcl bank.tcl pins.tcl taps.tcl pdn.tcl) flow/tile/scan_swap.tcl
