@@ -42,6 +42,12 @@ modes = ["func"]
 input_ns = [0.0, 0.900]
 output_ns = [0.0, 0.900]
 
+# deasserted synchronously to hclk, timed as an address-phase input
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 0.900]
+
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "shift"]
@@ -63,6 +69,15 @@ load_ff = 10
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# one subcarrier per 600 cycles in each of the ten tiles
 [[goal]]
 figure = "bench_cycles_per_subcarrier"
-max = 37.5
+max = 60.0
+
+# bounding box of the L outline: ten tiles at 68% (10,130 um2 each), the
+# node's own cells at 68% (13,550 um2), 13 macros (20,230 um2), 12 um channels
+# around tiles and macros (40,450 um2), all over three quarters of the box for
+# the notch (234,000 um2), and 11% for packing rectangles into the L
+[[goal]]
+figure = "die_area_um2"
+max = 260000

@@ -1,4 +1,4 @@
-# rotation tile, hardened once and placed sixteen times
+# rotation tile, hardened once and placed ten times
 kind = "block"
 kit = "asap7"
 cells = 34000
@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_cycles_per_subcarrier"
 max = 600
+
+# rectangle at 68% utilization of the synthesized cells with scan
+[[goal]]
+figure = "die_area_um2"
+max = 10300
