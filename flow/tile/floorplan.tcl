@@ -7,9 +7,10 @@ link_design qrd_tile
 read_sdc $::env(TILE_SDC)
 
 # core size
-# the core holds the netlist at 68% once every flop has become its scan twin,
-# in the proportions of the first cut (95 x 62 um). the margin is a whole
-# number of rows and sites.
+# the core holds the netlist at 68% once every flop has become its scan twin.
+# its height is 0.82 of its width, so that two tiles and a channel fill the
+# width of the node's southeast quarter and four tiles and three channels span
+# the node's north half. the margin is a whole number of rows and sites.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set utilization 0.68
-set aspect [expr {62.0 / 95.0}]
+set aspect 0.82
 set row_height 0.270
 set site_width 0.054
 set margin 1.08
