@@ -176,8 +176,7 @@ nearest 305,000 within the range 10 to 16. With about 44,000 placed cells a
 tile and about 53,000 of the top's own, 10 tiles give about 493,000 and every
 larger count is further away, so ``N_TILES`` = 10. The node's throughput goal
 is then 600 / 10 = 60 cycles a subcarrier (a 20 MHz carrier), and the node
-bench measures 50.03. The sign-off goal of 37.5 cycles assumes 16 tiles and
-stays open in the pending list.
+bench measures 50.03.
 
 Node data flow
 --------------
@@ -200,21 +199,151 @@ written at dispatch, so chain out keeps dispatch order.
 Floorplan
 ---------
 
-The tile is a rectangle drawn at 68% utilization from its synthesized area
-(123.8 x 81.8 um), with every signal pin on its bottom edge, which faces the
-spine. Tiles above the spine are placed R0 and tiles below it MX.
+Outline goals
+~~~~~~~~~~~~~
+
+Both levels have a goal on the area of their bounding box. The tile is a
+rectangle at 68% utilization of its synthesized cells with scan, at most
+10,300 um2. The node is at most 260,000 um2: ten tiles at 68% (10,130 um2
+each), the node's own cells at 68% (13,550 um2), the 13 macros (20,230 um2)
+and channels of 12 um around tiles and macros (40,450 um2) fill three quarters
+of the box, since the notch takes the fourth, and 11% is added for packing
+rectangles into the L.
+
+Tile
+~~~~
+
+The tile is 110.6 x 91.5 um (10,122 um2), its height 0.82 of its width, so
+that two tiles and a channel fill the width of the node's southeast quarter
+and four tiles and three channels span the north half. Every signal pin is on
+its bottom edge, which faces the spine above it and the bank below it. Tiles
+above the spine are placed R0 and tiles in the southeast quarter MX.
+
+Node
+~~~~
 
 The node is the bounding box less its southwest quarter, where the channel
-estimator sits. A spine runs along the bottom of the north half from the
-chain-in pins on the west edge to the chain-out pins on the east edge. The 13
-SRAMs sit in the spine above the inner corner in two rows of facing pairs (R0
-and MY, pins toward a slot of 28 um), and the slot holds the column read
-registers of its macros. With 10 tiles, eight sit above the spine in two rows
-of four and two in the southeast quarter in one column, and the outline is
-530.5 x 656.6 um (run node_route_02). The floorplan script computes these
-positions from the macro sizes and the tile count. The control and status
-block sits in a strip along the north edge. The ports of the estimator and of
-the core clock stand on the notch faces.
+estimator sits. The outline is 481.2 x 514.1 um (247,400 um2). The floorplan
+script computes every position below from the macro sizes and the tile count.
+
+=================================  ============================  ==============
+region                             contents                      size (um)
+=================================  ============================  ==============
+spine, bottom of the north half,   chain-in block at the west    476.9 x 45.4
+full width                         end, channel registers of
+                                   the four northern pairs,
+                                   spine merge, gather output
+                                   buffer and chain-out block
+                                   at the east end
+north half above the spine         eight tiles in two rows of    476.9 x 193.1
+                                   four, each column the pair
+                                   of one channel
+north strip                        control and status block,     476.9 x 14.3
+                                   ``hclk`` tree, scan ends
+bank, southeast quarter at the     13 SRAMs in three rows of     234.1 x 141.8
+inner corner                       five macro columns around
+                                   three slots
+above the bank                     widening of the spine         234.1 x 13.7
+southeast quarter, bottom          two tiles in one row, their   231.2 x 91.5
+                                   channel registers in the
+                                   channel above them
+=================================  ============================  ==============
+
+The bank's three slots run upright through all three rows. The west slot has
+macros on its east side only, next to the estimator pins on the notch's east
+face. The column of four macros takes the middle slot, three west of it and
+the fourth in the bottom row east of it, so that the two free places above
+that macro open onto the spine and take the bank merge register and the
+dispatcher. The other two columns of three share the east slot. Every macro's
+pins face its slot (R0 east of a slot, MY west of it). The slots are 19.2,
+21.5 and 26.3 um wide, in proportion to their macros.
+
+Plain channels are 10 um between the two tile rows, 11.2 um between the
+northern columns, and 10 um between the southeast tiles and between them and
+the bank, against the limit of 12 um. The channels among the northern tiles
+carry soft blockages, so that placement keeps them for wires and repair
+buffers.
+
+Area budget
+~~~~~~~~~~~
+
+=====================================  ===========  ============
+item                                   um2          share of L
+=====================================  ===========  ============
+ten tiles                              101,220      54.6%
+13 SRAMs                               20,230       10.9%
+spine, above-bank strip, north strip   31,650       17.1%
+bank slots and free bank places        12,980       7.0%
+channels and margins                   19,470       10.5%
+L (three quarters of the box)          185,550      100%
+=====================================  ===========  ============
+
+The node's own cells (9,215 um2 after routing in run node_route_03) take
+14% of the area outside the macros, or about a fifth of the spine, the strips
+and the bank's slots, since the channels among the tiles stay free.
+
+Wires against tracks
+~~~~~~~~~~~~~~~~~~~~
+
+The tiles route on M1 to M6, so the top crosses them only on M7, which runs
+upright. M8 and M9 carry the supply mesh. Horizontal top wiring therefore
+stays in the spine and the channels, on M4 (0.048 um pitch) and M6 (0.064
+um), with M2 left to the cells.
+
+=============================  ===========================  =======  ========
+crossing                       wires                        wires    tracks
+=============================  ===========================  =======  ========
+spine west of the bank         chain-in data and control    about    1,650 on
+(45.4 um, horizontal)          (142 to 267), scatter bus    830      M4 and M6
+                               (276), gather of channels 0
+                               and 1 (284)
+spine over the bank            scatter to channels 2 and 3  about    1,650 on
+(45.4 um, horizontal)          (276), their gather (284),   700      M4 and M6
+                               spine merges to the east
+                               end (2 x 142)
+lower northern tile, for the   scatter and gather of one    432      1,630 on
+upper one (110.6 um, upright)  tile                                  M7
+bank, for the southeast pair   scatter (276), gather of     about    3,460 on
+(234.1 um, upright)            channel 4 (142)              420      M7
+east slot (26.3 um, upright)   two write buses (512), two   about    1,690 on
+                               column registers out (512)   1,030    M3, M5, M7
+middle slot (21.5 um)          two write buses, one column  about    1,380
+                               register out                 770
+west slot (19.2 um)            two write buses, one column  about    1,230
+                               register out                 770
+=============================  ===========================  =======  ========
+
+Latency-stage distances
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage of the scatter and gather paths is one clock edge (see Node data
+flow). The longest Manhattan distance of each stage, from the floorplan:
+
+======================================  ===========
+stage                                   distance
+======================================  ===========
+SRAM to column register (in its slot)   150 um
+column register to bank merge           260 um
+bank merge to channel register          330 um
+channel register to upper tile's pins   130 um
+channel merge to spine merge            180 um
+spine merge to east-end merge           240 um
+east-end merge to chain-out register    50 um
+======================================  ===========
+
+The longest, 330 um, is shorter than the longest stage of the first
+floorplan. Flat timing across the tile boundary checks every stage at SS and
+FF.
+
+Pins
+~~~~
+
+The chain-in pins stand on the west edge and the chain-out pins on the east
+edge, both along the spine. The estimator pins are split over the notch's
+north and east faces within 60 um of the inner corner, with ``clk`` and
+``rst_n`` right at the corner on the north face. The fabric bus, ``hclk``,
+``hresetn`` and ``scan_en`` are in the middle of the north edge, and the scan
+pins are spread along it on both sides.
 
 Clocks, scan and power
 ----------------------

@@ -52,54 +52,36 @@ set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
 set grid_x 0.432
 set grid_y 2.16
 set margin 2.16
+# plain channels: between the two tile rows, between the two tiles of the
+# southeast quarter, and between those tiles and the bank
 set channel 10.0
-# each slot carries the pins of up to four SRAMs (over 2,000) out at its ends,
-# so it is wider than the logic in it needs
-set slot 28.0
-set below_bank 15.12
-set above_spine 25.92
+set channel_limit 12.0
+# the spine in the north half carries the chain-in, scatter and gather buses
+# on M4 and M6 (about 700 wires where it is busiest, against about 1,600
+# tracks at this height)
+set spine_height 46.0
 set north_strip 12.96
-set chain_end 60.0
-set est_strip 40.0
 
 source $flow_dir/bank.tcl
 
-# tile arrays
-# about two thirds of the tiles sit above the spine in two rows, the rest in
-# the southeast quarter in one or two columns. of the splits that keep between
-# half and four fifths of the tiles above the spine, the one with the smallest
-# outline is taken.
+# regions
+# eight tiles stand above the spine in two rows of four columns, each column
+# the pair of one channel. two tiles stand in one row at the bottom of the
+# southeast quarter, under the bank, which sits in three rows at the notch's
+# inner corner.
 set tile_count [llength $tiles]
-set spine_height [expr {$below_bank + $bank_height}]
-set north_height [expr {$spine_height + $above_spine + $channel + 2 * $tile_height + $north_strip}]
-set best {}
-for {set north_columns 1} {2 * $north_columns <= $tile_count} {incr north_columns} {
-  set north_count [expr {2 * $north_columns}]
-  set south_count [expr {$tile_count - $north_count}]
-  if {$north_count < $tile_count / 2.0 || $north_count > $tile_count * 0.8} {
-    continue
-  }
-  foreach south_columns {1 2} {
-    set south_rows [expr {($south_count + $south_columns - 1) / $south_columns}]
-    set north_width [expr {$north_columns * $tile_width + ($north_columns - 1) * $channel}]
-    set south_width [expr {$south_columns * $tile_width + ($south_columns - 1) * $channel}]
-    set core_width [tcl::mathfunc::max $north_width [expr {$bank_width + 2 * $chain_end}] \
-      [expr {2 * ($south_width + $est_strip + $margin)}]]
-    set half_width [snap [expr {$core_width / 2 + $margin + $grid_x}] $grid_x]
-    set south_height [expr {$channel + $south_rows * $tile_height + ($south_rows - 1) * $channel}]
-    set half_height [snap [expr {max($north_height, $south_height - 2 * $margin) + 2 * $margin}] $grid_y]
-    set area [expr {3 * $half_width * $half_height}]
-    if {![llength $best] || $area < [lindex $best 0] - 1e-3} {
-      set best [list $area $north_columns $south_columns $south_rows $half_width $half_height]
-    }
-  }
+set south_count 2
+set north_count [expr {$tile_count - $south_count}]
+if {$north_count % 2} {
+  error "$north_count tiles do not make two rows above the spine"
 }
-if {![llength $best]} {
-  error "no split of $tile_count tiles fits"
-}
-lassign $best area north_columns south_columns south_rows half_width half_height
-set north_count [expr {2 * $north_columns}]
-puts "tiles: $north_count above the spine in two rows, [expr {$tile_count - $north_count}] below it in $south_rows rows of $south_columns"
+set north_columns [expr {$north_count / 2}]
+set north_width [expr {$north_columns * $tile_width + ($north_columns - 1) * $channel}]
+set south_width [expr {$south_count * $tile_width + ($south_count - 1) * $channel}]
+set half_width [snap [expr {max($north_width / 2.0, $south_width, $bank_min_width) + 2 * $margin}] $grid_x]
+set half_height [snap [expr {max($tile_height + $channel + $bank_height, \
+  2 * $margin + $spine_height + 2 * $tile_height + $channel + $north_strip)}] $grid_y]
+puts "tiles: $north_count above the spine in two rows, $south_count below the bank in one row"
 
 # outline
 set width [expr {2 * $half_width}]
@@ -113,40 +95,48 @@ set core [list [expr {$half_width + $margin}] $margin [expr {$width - $margin}] 
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 set spine_bottom [expr {$half_height + $margin}]
-set spine_top [expr {$spine_bottom + $spine_height}]
-puts [format "outline: %.3f x %.3f um, spine from %.2f to %.2f um" $width $height $spine_bottom $spine_top]
+set north_bottom [expr {floor(($height - $margin - $north_strip - 2 * $tile_height - $channel) / $grid_y) * $grid_y}]
+set spine_top $north_bottom
+puts [format "outline: %.3f x %.3f um (%.0f um2), spine from %.2f to %.2f um" $width $height \
+  [expr {$width * $height}] $spine_bottom $spine_top]
 
 # tiles above the spine, pins down
 set spare [expr {$width - 2 * $margin - $north_columns * $tile_width}]
-set gap [expr {min(12.0, ($spare - 2 * $grid_x) / max(1, $north_columns - 1))}]
+set gap [expr {min($channel_limit, ($spare - 2 * $grid_x) / max(1, $north_columns - 1))}]
 set north_left [expr {($width - $north_columns * $tile_width - ($north_columns - 1) * $gap) / 2}]
 for {set index 0} {$index < $north_count} {incr index} {
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
   set x [expr {round(($north_left + $column * ($tile_width + $gap)) / $grid_x) * $grid_x}]
-  set y [snap [expr {$spine_top + $above_spine + $row * ($tile_height + $channel)}] $grid_y]
+  set y [expr {$north_bottom + $row * round(($tile_height + $channel) / $grid_y) * $grid_y}]
   place_macro -macro_name [[lindex $tiles $index] getName] -location [list $x $y] -orientation R0
 }
 
-# tiles in the southeast quarter, pins up
+# tiles in the southeast quarter, pins up toward the bank, flush east
+set south_y [snap $margin $grid_y]
 for {set index $north_count} {$index < $tile_count} {incr index} {
-  set row [expr {($index - $north_count) / $south_columns}]
-  set from_east [expr {$south_columns - 1 - ($index - $north_count) % $south_columns}]
-  set x [expr {floor(($width - $margin - ($from_east + 1) * $tile_width - $from_east * $channel) / $grid_x - 1) * $grid_x}]
-  set top [expr {$spine_bottom - $channel - $row * ($tile_height + $channel)}]
-  set y [expr {floor(($top - $tile_height) / $grid_y) * $grid_y}]
-  place_macro -macro_name [[lindex $tiles $index] getName] -location [list $x $y] -orientation MX
+  set from_east [expr {$tile_count - 1 - $index}]
+  set x [expr {floor(($width - $margin - ($from_east + 1) * $tile_width - $from_east * $channel) / $grid_x) * $grid_x}]
+  place_macro -macro_name [[lindex $tiles $index] getName] -location [list $x $south_y] -orientation MX
 }
 
-# srams, facing pairs across the slots
-set bank_left [snap [expr {$half_width - $bank_width / 2}] $grid_x]
-set bank_bottom [snap [expr {$spine_bottom + $below_bank}] $grid_y]
+# srams in three rows at the inner corner, above the southeast tiles across a
+# plain channel. the slots take the width that the bank has to spare, in
+# proportion to their macros.
+set bank_left [snap [expr {$half_width + $margin}] $grid_x]
+set bank_bottom [expr {floor(($south_y + $tile_height + $channel) / $grid_y) * $grid_y}]
+set bank_room [expr {$width - $margin - $bank_left}]
+set bank_places [bank_layout $bank_room]
 foreach entry $bank_places {
   lassign $entry sram x row side
   set y [expr {$bank_bottom + $row * $bank_row_pitch}]
   set orient [expr {$side eq "west" ? "MY" : "R0"}]
   place_macro -macro_name [$sram getName] -location [list [expr {$bank_left + $x}] $y] -orientation $orient
 }
+if {$bank_bottom + $bank_height > $spine_bottom + 1e-6} {
+  error "the bank reaches [expr {$bank_bottom + $bank_height}] um, above the spine at $spine_bottom um"
+}
+puts [format "bank: %.2f x %.2f um from (%.2f, %.2f)" $bank_width $bank_height $bank_left $bank_bottom]
 foreach inst [concat $tiles $srams] {
   $inst setPlacementStatus FIRM
 }
@@ -167,10 +157,11 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # channels among the tiles above the spine
-# the placer would fill the gaps between tiles and the channel between the two
-# rows with channel logic, and the global route then overflows at their
-# mouths. soft blockages keep them for wires and repair buffers, so that the
-# upper row's nets cross the lower row on M7.
+# the gaps between neighbouring tiles are blocked to cells outright. with a
+# soft blockage there, buffers that repair lays along a wire over a tile were
+# legalized into the gap, and the upper row's nets detoured through it. the
+# channel between the two rows stays soft, for the buffers beside the upper
+# row's pins.
 set north_boxes {}
 foreach tile [lrange $tiles 0 [expr {$north_count - 1}]] {
   lappend north_boxes [$tile getBBox]
@@ -179,7 +170,7 @@ set north_x0 [tcl::mathfunc::min {*}[lmap box $north_boxes {$box xMin}]]
 set north_x1 [tcl::mathfunc::max {*}[lmap box $north_boxes {$box xMax}]]
 set row_y [lsort -integer -unique [lmap box $north_boxes {$box yMin}]]
 set row_top [lsort -integer -unique [lmap box $north_boxes {$box yMax}]]
-set blockages 0
+set hard 0
 foreach y0 $row_y y1 $row_top {
   set edges {}
   foreach box $north_boxes {
@@ -189,17 +180,17 @@ foreach y0 $row_y y1 $row_top {
   }
   set edges [lsort -integer -index 0 $edges]
   foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-    set blockage [odb::dbBlockage_create $block [lindex $left 1] $y0 [lindex $right 0] $y1]
-    $blockage setSoft
-    incr blockages
+    odb::dbBlockage_create $block [lindex $left 1] $y0 [lindex $right 0] $y1
+    incr hard
   }
 }
+set soft 0
 if {[llength $row_y] == 2} {
   set blockage [odb::dbBlockage_create $block $north_x0 [lindex $row_top 0] $north_x1 [lindex $row_y 1]]
   $blockage setSoft
-  incr blockages
+  incr soft
 }
-puts "blockages: $blockages soft, among the tiles above the spine"
+puts "blockages: $hard hard and $soft soft, among the tiles above the spine"
 
 source $flow_dir/pins.tcl
 
