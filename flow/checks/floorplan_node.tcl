@@ -188,10 +188,10 @@ proc pin_face {bterm} {
   if {[$box yMin] == [$::die yMin]} {
     lappend faces south
   }
-  if {[$box yMin] == $::corner_y && [$box xMax] <= $::corner_x} {
+  if {[$box yMin] >= $::corner_y && [$box yMin] - $::corner_y <= $::notch_setback && [$box xMax] <= $::corner_x} {
     lappend faces notch_north
   }
-  if {[$box xMin] == $::corner_x && [$box yMax] <= $::corner_y} {
+  if {[$box xMin] >= $::corner_x && [$box xMin] - $::corner_x <= $::notch_setback && [$box yMax] <= $::corner_y} {
     lappend faces notch_east
   }
   if {[llength $faces] != 1} {
@@ -199,6 +199,10 @@ proc pin_face {bterm} {
   }
   return $faces
 }
+
+# pins on the notch faces stand off them by up to 0.2 um, since the router
+# takes the notch for an obstruction
+set notch_setback [expr {round(0.2 * $dbu)}]
 
 # distance along a notch face from the inner corner to the far end of the pin
 proc corner_distance {bterm face} {

@@ -48,8 +48,10 @@ set est_north [concat {est_valid} [lrange $est_bits 0 127]]
 set est_east [concat [lrange $est_bits 128 end] {est_ready}]
 set corner_x $half_width
 set corner_y $half_height
-# pins stay on the notch faces, where the estimator partition abuts
-set notch_gap 0.0
+# the router takes the notch for an obstruction, so a pin that touches the
+# notch face breaks its end-of-line spacing. these pins stand 0.1 um inside
+# the face, beyond the 0.048 um end-of-line keepout of M4 and M5.
+set notch_gap 0.1
 place_row {rst_n clk} M5 y [expr {$corner_y + $notch_gap}] 1 [expr {$corner_x - 6}] $corner_x
 place_row [lreverse $est_north] M5 y [expr {$corner_y + $notch_gap}] 1 [expr {$corner_x - 60}] [expr {$corner_x - 6}]
 place_row $est_east M4 x [expr {$corner_x + $notch_gap}] 1 [expr {$corner_y - 60}] [expr {$corner_y - 2}]
