@@ -1,6 +1,23 @@
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_[lindex $vts 0]]
 set tap_pitch 50.0
 cut_rows -halo_width_x 1.08 -halo_width_y 0.54
+
+# rows under a hard blockage would only carry taps and end caps there
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+}
+puts "taps: $removed row pieces removed under hard blockages"
 tapcell -distance [expr {$tap_pitch / 2}] -tapcell_master [$tap_master getName] -endcap_master [$tap_master getName]
 
 # short rows
