@@ -280,7 +280,6 @@ target                         reads                                            
 ``flow-gate-negative``         a faulty copy of the tile's database and SDC         sdc, placement and supply fail
 ``flow-gate-node-negative``    the node's database with only ``ahb_haddr``          ``unconstrained`` fails
                                listed as unread
-``drc-markers-cases``          the marker cases in ``tests/cases/drc_markers``      each marker is sorted as listed
 ``bumps-check-node``           the node's floorplan DEF and the bump sources        the sources equal the straps
                                of ``signoff/qrd_node.toml``                         under the bumps
 ``bumps-check-node-negative``  the same with one feed point moved                   the difference is caught
@@ -331,20 +330,14 @@ item                how it is measured                                         l
 ``supply``          power and ground pins of every instance that are not on    0
                     ``VDD`` or ``VSS``
 ``unrouted``        nets of two pins or more without wires                     0
-``drc``             violations counted by the router's check, less the         0
-                    markers on the die's inner faces
+``drc``             violations counted by the router's check                   0
 ``setup``           worst setup slack at the slow corner (SS)                  0 ps or more
 ``hold``            worst hold slack at the fast corner (FF)                   0 ps or more
 ==================  =========================================================  ==================
 
 The router takes the notch of the node's L-shaped die for an obstruction,
-so every port on a notch face touches it and draws a marker of zero width
-(within 5 nm) on that face. ``flow/ci/drc_markers.py`` counts these apart:
-a marker is set aside only when its sources are nets and the unnamed
-obstruction, and its box lies on an edge of the die polygon that is not on
-the die's bounding box. Every other marker counts, and a report line that
-the script cannot read fails the item. The sign-off's own routing check
-reads none of these markers as violations.
+so the node's pins on the notch faces stand 0.1 um inside them (see the
+floorplan in the implementation plan). No marker is set aside.
 
 On a placed database ``unrouted`` and ``drc`` are not checked, and neither is
 ``hold``, because clocks are ideal before the clock tree and hold is repaired
@@ -361,10 +354,7 @@ row's. A row with a flow key that cannot be read fails the gate.
 
 ``flow-gate-node-negative`` runs the node's gate with only ``ahb_haddr``
 listed as unread, and the 47 other unread input bits must fail
-``unconstrained``. ``drc-markers-cases`` sorts a report with two notch
-markers and three violations (a short between nets, a marker that reaches
-0.4 um into the notch, a zero-width marker on an outer edge), and a report
-cut short must stop the script.
+``unconstrained``.
 
 Bump sources
 ~~~~~~~~~~~~

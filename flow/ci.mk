@@ -173,13 +173,3 @@ flow-gate-negative:
 	  for item in placement supply sdc; do \
 	    grep -q -E "^FAIL +$$item " $(GATE_FAULT)/gate.out || { echo "flow gate negative: no failure of $$item"; exit 1; }; done
 	@echo "flow gate negative: failed on placement, supply and sdc as expected"
-
-# the sorting of router markers on the die's inner faces, against cases
-DRC_CASES := tests/cases/drc_markers
-.PHONY: drc-markers-cases
-drc-markers-cases:
-	@$(PYTHON) flow/ci/drc_markers.py $(DRC_CASES)/mixed.rpt $(DRC_CASES)/l_die.def | diff - $(DRC_CASES)/expected.txt \
-	  || { echo "drc markers: the mixed case is sorted wrongly"; exit 1; }
-	@if $(PYTHON) flow/ci/drc_markers.py $(DRC_CASES)/broken.rpt $(DRC_CASES)/l_die.def > /dev/null 2>&1; then \
-	  echo "drc markers: the broken report is not refused"; exit 1; fi
-	@echo "drc markers: cases pass"

@@ -237,30 +237,14 @@ if {$routed} {
   }
   judge unrouted [llength $unrouted] 0
 
-  # markers between a port and a notch face of an L-shaped die are counted
-  # apart: the router takes the notch for an obstruction, and a port on that
-  # face must touch it
   set drc_report $::env(GATE_REPORTS)/gate_drc.rpt
   set drc_log ""
-  set def_file [file rootname $::env(GATE_DB)].def
   tee -quiet -variable drc_log [list detailed_route -check_only -output_drc $drc_report]
   if {![regexp {Number of violations = ([0-9]+)} $drc_log -> violations]} {
     cannot_check drc "the router gave no count of violations"
-  } elseif {$violations == 0} {
-    figure drc "report $drc_report"
-    judge drc 0 0
-  } elseif {![file exists $def_file]} {
-    cannot_check drc "no DEF $def_file to find the die's faces"
-  } elseif {[catch {exec $::env(PYTHON) flow/ci/drc_markers.py $drc_report $def_file} sorted]} {
-    cannot_check drc "the markers could not be sorted: $sorted"
-  } elseif {![regexp {^markers ([0-9]+) notch ([0-9]+) other ([0-9]+)} $sorted -> total notch other] || $total != $violations} {
-    cannot_check drc "the sorted markers do not add up to the router's $violations: $sorted"
   } else {
-    figure drc "report $drc_report, $notch of $total markers on the die's inner faces"
-    foreach line [lrange [split $sorted \n] 1 end] {
-      figure drc $line
-    }
-    judge drc $other 0
+    figure drc "report $drc_report"
+    judge drc $violations 0
   }
 } else {
   skip unrouted "no routes in a placed database"
