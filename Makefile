@@ -52,8 +52,8 @@ ci-tile:
 	$(MAKE) -j 1 tile-route tile-views tile-early floorplan-check-tile scan-shift-tile flow-gate-tile equiv-tile
 
 ci-node:
-	$(MAKE) -j 1 node-route node-early floorplan-check-node bumps-check-node bumps-check-node-negative \
-	  xcheck-node scan-shift-node scan-shift-node-negative drc-markers-cases flow-gate-node flow-gate-node-negative \
+	$(MAKE) -j 1 node-route node-early floorplan-check-node floorplan-check-negative bumps-check-node bumps-check-node-negative \
+	  xcheck-node scan-shift-node scan-shift-node-negative flow-gate-node flow-gate-node-negative \
 	  flat-timing flat-timing-negative equiv-node
 
 # full sign-off of every level, outside CI

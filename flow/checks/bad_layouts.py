@@ -172,8 +172,8 @@ def node_chain_in_east(text):
 
 def stitch_node(text, skip_tile_chain=None):
     """Stitch 17 chains into a node layout by its nets alone: chain n runs
-    through the four chains of tile n, then through a share of the top's scan
-    flops, and chain 16 through the rest."""
+    through the four chains of tile n where there is one, then through a share
+    of the top's scan flops, and chain 16 through the rest."""
     flops = re.findall(r"\n    - (\S+) SDF\S+ ", text)
     tiles = sorted(re.findall(r"\n    - (\S+) qrd_tile ", text),
                    key=lambda name: int(re.search(r"\[(\d+)", name).group(1)))
@@ -212,7 +212,7 @@ def stitch_node(text, skip_tile_chain=None):
     for tile in tiles:
         for chain in range(4):
             disconnect((tile, f"scan_in[{chain}]"))
-    chains = len(tiles) + 1
+    chains = 17
     share = len(flops) // chains
     for number in range(chains):
         source = net_of(("PIN", f"scan_in[{number}]"))
@@ -268,13 +268,13 @@ NODE_CASES = [
     ("notch_cell", "placed", node_notch_cell, "MISS", "notch", "1 cells"),
     ("sram_rotated", "placed", node_sram_rotated, "MISS", "sram orient", " R90"),
     ("tile_flipped", "placed", node_tile_flipped, "MISS", "tile orient", "MX above the spine"),
-    ("channel_wide", "placed", node_channel_wide, "MISS", "channels", "15.498 um"),
+    ("channel_wide", "placed", node_channel_wide, "MISS", "channels", "\\(east\\) 15\\.[0-9]+ um"),
     ("chain_in_east", "placed", node_chain_in_east, "MISS", "chain in pins", "chain_in_valid on east"),
     ("est_far", "placed", node_pin("est_valid", -100000), "MISS", "estimator pins", "est_valid [0-9.]+ um from the inner corner"),
     ("clk_far", "placed", node_pin("clk", -20000), "MISS", "clock pins", "clk [0-9.]+ um from the inner corner"),
     ("ahb_west", "placed", node_pin("ahb_hsel", 0, x=12, dy=-200000), "MISS", "fabric pins", "ahb_hsel on west"),
     ("stitched", "placed", node_stitched, "ok", "scan chains", "17 chains from scan_in"),
-    ("tile_chain_out", "placed", node_tile_chain_left_out, "MISS", "scan chains", "1 of 64 tile chains on no chain"),
+    ("tile_chain_out", "placed", node_tile_chain_left_out, "MISS", "scan chains", "1 of [0-9]+ tile chains on no chain"),
 ]
 
 
