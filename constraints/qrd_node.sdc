@@ -30,12 +30,16 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 # where scan_en is free, its tree spans the whole node. it gets a second
-# core cycle, since it settles long before any capture edge in test.
+# core cycle, because the test protocol changes scan_en at least two core
+# periods before the next clk or hclk edge. the node's scan shift simulation
+# asserts that margin at every rising edge of both clocks, in shift and in
+# capture.
 if {$mode eq "flow"} {
   set_multicycle_path 2 -setup -from [get_ports scan_en]
   set_multicycle_path 1 -hold -from [get_ports scan_en]
   # the fabric side's scan enables lie behind the crossing bound below, which
-  # would hold them to one core period; they get the same two cycles
+  # would hold them to one core period. they get the same two cycles, and the
+  # same assertion covers the hclk edges.
   set_max_delay [expr {2 * $core_period}] -from [get_ports scan_en] -to [get_clocks hclk]
 }
 

@@ -12,8 +12,10 @@ SCAN_NODE_SRAM := tb/models/fakeram7_64x256.sv
 SCAN_NODE_SIM = timeout $(SCAN_NODE_TIMEOUT) $(SIM_PARALLEL) --top qrd_node_shift_tb --seed 1
 SCAN_NODE_LOG_FILTER = grep -v -e '^\[INFO' -e '^read ' -e '^generated-by'
 
-.PHONY: scan-shift-node scan-shift-node-negative $(SCAN_NODE_BUILD)/qrd_tile.v $(SCAN_NODE_BUILD)/qrd_node.v
-scan-shift-node scan-shift-node-negative $(SCAN_NODE_BUILD)/qrd_tile.v $(SCAN_NODE_BUILD)/qrd_node.v: THREADS = 2
+.PHONY: scan-shift-node scan-shift-node-negative scan-shift-node-scan-en-negative $(SCAN_NODE_BUILD)/qrd_tile.v \
+  $(SCAN_NODE_BUILD)/qrd_node.v
+scan-shift-node scan-shift-node-negative scan-shift-node-scan-en-negative $(SCAN_NODE_BUILD)/qrd_tile.v \
+  $(SCAN_NODE_BUILD)/qrd_node.v: THREADS = 2
 
 # cell models
 # the kit's models carry the RVT names, so each flavour gets a renamed copy
@@ -45,13 +47,13 @@ $(SCAN_NODE_BUILD)/qrd_node.v: $(SCAN_NODE_BUILD)/qrd_tile.v
 	  SCAN_PLUSARGS=$(@D)/chains.args SCAN_CHAIN_TABLE=$(@D)/chains.tsv SCAN_NETLIST=$@ \
 	  $(PNR) flow/checks/scan_node.tcl 2>&1 | tee $(@D)/node_netlist.log | $(SCAN_NODE_LOG_FILTER)
 
-# a run passes when the simulator exits 0 within its time and the bench ends
-# with SCAN PASS
+# a run passes when the simulator exits 0 within its time, the bench has
+# checked scan_en at the clock edges and it ends with SCAN PASS
 define scan_node_run
 	@test -f $(SCAN_NODE_SRAM) || { echo "scan shift node: no $(SCAN_NODE_SRAM)"; exit 1; }
 	@printf '%s\n' $(SCAN_NODE_CELLS) $(SCAN_NODE_SRAM) $(2) flow/checks/qrd_node_shift_tb.sv > $(SCAN_NODE_BUILD)/$(1).f
 	@start=$$(date +%s); \
-	$(SCAN_NODE_SIM) -f $(SCAN_NODE_BUILD)/$(1).f $$(cat $(SCAN_NODE_BUILD)/chains.args) > $(SCAN_NODE_BUILD)/$(1).log 2>&1; \
+	$(SCAN_NODE_SIM) -f $(SCAN_NODE_BUILD)/$(1).f $$(cat $(SCAN_NODE_BUILD)/chains.args) $(3) > $(SCAN_NODE_BUILD)/$(1).log 2>&1; \
 	status=$$?; echo $$status > $(SCAN_NODE_BUILD)/$(1).status; grep -e '^SCAN' -e 'ERROR' $(SCAN_NODE_BUILD)/$(1).log; \
 	if [ $$status -eq 124 ]; then echo "scan shift node: the simulation did not finish in $(SCAN_NODE_TIMEOUT) s"; fi; \
 	echo "scan shift node: $(1) ran $$(( $$(date +%s) - start )) s, exit $$status"
@@ -60,6 +62,7 @@ endef
 scan-shift-node: $(SCAN_NODE_CELLS) $(SCAN_NODE_BUILD)/qrd_node.v
 	$(call scan_node_run,node,$(SCAN_NODE_BUILD)/qrd_tile.v $(SCAN_NODE_BUILD)/qrd_node.v)
 	@if [ $$(cat $(SCAN_NODE_BUILD)/node.status) -eq 0 ] && [ $$(grep -c '^SCAN chain' $(SCAN_NODE_BUILD)/node.log) -eq 17 ] \
+	  && grep -q -E '^SCAN scan_en: [1-9][0-9]* clk and [1-9][0-9]* hclk edges checked, 1 and 1 of them in capture' $(SCAN_NODE_BUILD)/node.log \
 	  && [ "$$(grep '^SCAN' $(SCAN_NODE_BUILD)/node.log | tail -1)" = "SCAN PASS" ]; then \
 	  echo "scan shift node: passed"; else echo "scan shift node: failed"; exit 1; fi
 
@@ -80,3 +83,18 @@ scan-shift-node-negative: $(SCAN_NODE_CELLS) $(SCAN_NODE_BUILD)/qrd_node.v
 	  && grep -q -E "^SCAN chain $$chain: .* [1-9][0-9]* wrong" $(SCAN_NODE_BUILD)/no_enable.log \
 	  && grep -q 'SCAN FAIL: 1 of 17 chains' $(SCAN_NODE_BUILD)/no_enable.log; then \
 	  echo "scan shift node: the broken chain is caught"; else echo "scan shift node: the broken chain is not caught"; exit 1; fi
+
+# scan_en falls 1 ns before the capture edge. the bench must flag exactly
+# that edge of clk and of hclk, while every chain still flushes clean.
+scan-shift-node-scan-en-negative: $(SCAN_NODE_CELLS) $(SCAN_NODE_BUILD)/qrd_node.v
+	$(call scan_node_run,scan_en_late,$(SCAN_NODE_BUILD)/qrd_tile.v $(SCAN_NODE_BUILD)/qrd_node.v,+scan_en_lead=1)
+	@log=$(SCAN_NODE_BUILD)/scan_en_late.log; \
+	if [ $$(cat $(SCAN_NODE_BUILD)/scan_en_late.status) -eq 1 ] \
+	  && [ $$(grep -c -E '^SCAN chain [0-9]+: .* 0 wrong, 0 unknown' $$log) -eq 17 ] \
+	  && [ $$(grep -c 'SCAN scan_en changed 1.000 ns before the clk edge' $$log) -eq 1 ] \
+	  && [ $$(grep -c 'SCAN scan_en changed 1.000 ns before the hclk edge' $$log) -eq 1 ] \
+	  && grep -q 'SCAN FAIL: 2 clock edges less than 1.418 ns after a scan_en change' $$log; then \
+	  echo "scan shift node: the late scan_en is caught"; else echo "scan shift node: the late scan_en is not caught"; exit 1; fi
+
+# the late scan_en goes with the broken chain wherever that negative runs
+scan-shift-node-negative: scan-shift-node-scan-en-negative
