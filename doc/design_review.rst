@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the change made to the plan, and the test or run that
-covers it. Rows R11 to R13 come from a second reading of the plan.
+covers it. Rows R11 to R13 come from a second reading of the plan. Rows R14
+to R21 come from a review of the redesigned node floorplan against the
+requirements alone, before it was built. The layout figures that cover them
+are from run node_route_04.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +125,76 @@ covers it. Rows R11 to R13 come from a second reading of the plan.
      - The whole configuration crosses as one word, and both inputs keep
        ready low until the core has received it after its reset.
      - node bench, run ``test=head`` (head mode across a core reset)
+   * - R14
+     - The slot counts leave out the SRAM read data. Each column register
+       gathers the 256 read bits of every macro on its side, so the east
+       slot carries 1,072 to 1,584 wires at a cut between rows against 957
+       tracks on M5 and M7 alone.
+     - high
+     - The slots take the bank's spare width in proportion to their macros
+       (east slot 26.3 um, 1,690 tracks on M3, M5 and M7), and the count in
+       the plan includes the read data.
+     - global route of the node: no gcell edge in the bank over its
+       capacity without free tracks; detailed route without markers
+   * - R15
+     - The spine over the bank was counted at about 700 wires. Its own items
+       add to 844, and the chain-in write bus to the R/z macros of the middle
+       and east slots (267) was left out, about 1,110 in all.
+     - medium
+     - The plan counts 1,110 wires against the spine and the strip above the
+       bank together (2,150 tracks on M4 and M6).
+     - global route of the node
+   * - R16
+     - One channel register pair feeds both southeast tiles, whose pin groups
+       are 121 um apart. The 10 um channel above them has 364 tracks on M4
+       and M6 for 432 wires running between the groups.
+     - medium
+     - The wires between the groups also take M6 over the bottom SRAM row and
+       M2 in the channel. No region change.
+     - global route: no edge over capacity in the channel; detailed route
+       without markers
+   * - R17
+     - The estimator pins on the notch's north face bring up to 267 wires
+       into the spine west of the bank, which the plan did not count. The
+       spine there then carries 960 to 1,200 wires on 1,650 tracks, beside
+       the clock root and the estimator input registers.
+     - medium
+     - The count in the plan includes the estimator's wires. The pins stay
+       on both faces, as the requirements place them.
+     - global route: the edges over adjusted capacity cluster at the inner
+       corner (53 of 74), all with free tracks; detailed route without
+       markers
+   * - R18
+     - The chain-in block at the west end writes the R/z macros up to about
+       590 um away with no pipeline register between, which leaves 460 to
+       600 ps of the 709.
+     - medium
+     - The write path is timed like any other path. A write pipeline
+       register would be an RTL change after the freeze and is made only if
+       timing fails.
+     - sign-off timing of the node at SS (setup slack of the chain-in write
+       registers to the SRAM pins)
+   * - R19
+     - ``chain_in_ready`` has 355 ps outside the node, and the slot state it
+       comes from could sit 400 um from the west pin.
+     - medium
+     - The ready is a port register in the chain-in block next to the pins
+       (interface specification, port registers), so only its own wire
+       crosses the node.
+     - sign-off timing of the port budgets at SS
+   * - R20
+     - With a tile 110.6 um wide, tile pins on M5 would fall half a track
+       off in every other column.
+     - low
+     - Tile pins are on M3, whose 0.036 um pitch divides the 0.432 um grid
+       of the tile origins, so every column is on track.
+     - the floorplan script, which stops on a macro pin off the track grid
+   * - R21
+     - The denser outline raises the node's mean power density from about
+       1.2 to 1.7 W/mm2. The plan does not give the M7 strap pitch or how M7
+       reaches the top's own rows.
+     - medium
+     - The plan states the grid (M7 straps every 5.4 um onto M1 and M2
+       rails and the tiles' M6 pins, M8 and M9 mesh every 10.8 um) and the
+       drop is judged at sign-off with the bumps as sources.
+     - sign-off IR drop of the node

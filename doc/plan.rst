@@ -290,28 +290,44 @@ upright. M8 and M9 carry the supply mesh. Horizontal top wiring therefore
 stays in the spine and the channels, on M4 (0.048 um pitch) and M6 (0.064
 um), with M2 left to the cells.
 
-=============================  ===========================  =======  ========
-crossing                       wires                        wires    tracks
-=============================  ===========================  =======  ========
-spine west of the bank         chain-in data and control    about    1,650 on
-(45.4 um, horizontal)          (142 to 267), scatter bus    830      M4 and M6
-                               (276), gather of channels 0
-                               and 1 (284)
-spine over the bank            scatter to channels 2 and 3  about    1,650 on
-(45.4 um, horizontal)          (276), their gather (284),   700      M4 and M6
-                               spine merges to the east
-                               end (2 x 142)
-lower northern tile, for the   scatter and gather of one    432      1,630 on
-upper one (110.6 um, upright)  tile                                  M7
-bank, for the southeast pair   scatter (276), gather of     about    3,460 on
-(234.1 um, upright)            channel 4 (142)              420      M7
-east slot (26.3 um, upright)   two write buses (512), two   about    1,690 on
-                               column registers out (512)   1,030    M3, M5, M7
-middle slot (21.5 um)          two write buses, one column  about    1,380
-                               register out                 770
-west slot (19.2 um)            two write buses, one column  about    1,230
-                               register out                 770
-=============================  ===========================  =======  ========
+=============================  ===========================  =========  ==========
+crossing                       wires                        wires      tracks
+=============================  ===========================  =========  ==========
+spine west of the bank         chain-in data and control    960 to     1,650 on
+(45.4 um, horizontal)          (142 to 267), estimator      1,200      M4 and M6
+                               from the north face (up to
+                               267), scatter bus (276),
+                               gather of channels 0 and 1
+                               (284), control and status
+spine over the bank and the    scatter to channels 2 and 3  about      2,150 on
+strip above it (59.1 um,       (276), their gather (284),   1,110      M4 and M6
+horizontal)                    spine merges to the east
+                               end (2 x 142), chain-in
+                               write bus (267)
+bank, horizontal (M6 over the  column registers to the      520 to     730 a row
+macros, and the strip)         bank merge (up to 768),      790 at     on M6, 500
+                               estimator write bus (267)    one cut    in the strip
+lower northern tile, for the   scatter and gather of one    432        1,090 on
+upper one (110.6 um, upright)  tile                                    M7 between
+                                                                       straps
+bank, for the southeast pair   scatter (276), gather of     about 430  3,460 on
+(234.1 um, upright)            channel 4 (142)                         M7
+channel above the southeast    scatter and gather between   432        364 on M4
+tiles (10 um, horizontal)      the two tiles' pin groups                and M6,
+                                                                       with M6
+                                                                       over the
+                                                                       bottom row
+east slot (26.3 um, upright)   read data of six macros      1,070 to   1,690 on
+                               (2 x 256 at a cut), two      1,580      M3, M5, M7
+                               write buses (512), address
+middle slot (21.5 um)          read data, two write buses   1,020 to   1,380
+                                                            1,300
+west slot (19.2 um)            read data, two write buses   530 to     1,230
+                                                            1,050
+=============================  ===========================  =========  ==========
+
+The slots and the corner of the spine are the tightest crossings. The global
+route judges them (see the design review, rows R14 to R17).
 
 Latency-stage distances
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,11 +387,10 @@ hold repair and ``scan_en`` gets its own buffer tree.
 
 The tile's grid has M1 and M2 rails and M5 and M6 straps, with supply pins on
 M6. The node's grid is a mesh of 2 um straps every 10.8 um on M8 and M9, with
-M7 straps onto the tiles' M6 pins and the top's rows, and M5 and M6 straps
-over the SRAMs. It is fed from bumps on a 43.2 um grid for each rail. The 3%
+0.288 um M7 straps every 5.4 um onto the tiles' M6 pins and the top's M1 and
+M2 rails, and M5 and M6 straps over the SRAMs. It is fed from bumps on a 43.2 um grid for each rail. The 3%
 static drop is shared as 0.5% in the tile and 2.5% in the node, because the
-drops add. The routed tile draws 20.5 mW at TT and drops 0.23% (run
-tile_route_01).
+drops add. The routed tile draws 20.3 mW at TT (run tile_route_02).
 
 RTL freeze
 ----------
