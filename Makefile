@@ -14,6 +14,7 @@ export FLOW_HOME
 -include tb/bench.mk
 -include flow/tile/tile.mk
 -include flow/node/node.mk
+-include flow/node/views.mk
 -include flow/checks.mk
 -include flow/checks/scan_node.mk
 -include flow/flat/flat.mk

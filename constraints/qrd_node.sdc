@@ -6,6 +6,16 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 }
 
+# the abstract views are written with PORT_DRIVERS=0, because a driving cell
+# on the clock port would be counted into every arc of the timing model
+set port_drivers 1
+if {[info exists ::env(PORT_DRIVERS)]} {
+  set port_drivers $::env(PORT_DRIVERS)
+}
+if {[info exists ::PORT_DRIVERS]} {
+  set port_drivers $::PORT_DRIVERS
+}
+
 # clocks
 if {$mode eq "shift"} {
   set core_period 10000
@@ -51,7 +61,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {$port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
