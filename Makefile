@@ -50,7 +50,7 @@ ci-function-node:
 	tail -3 $(CI_BUILD)/node-function.log
 
 ci-tile:
-	$(MAKE) -j 1 tile-route tile-views tile-early floorplan-check-tile scan-shift-tile flow-gate-tile equiv-tile
+	$(MAKE) -j 1 tile-route tile-views tile-early floorplan-check-tile scan-shift-tile flow-gate-tile flow-gate-negative equiv-tile
 
 ci-node:
 	$(MAKE) -j 1 node-route node-early floorplan-check-node floorplan-check-negative bumps-check-node bumps-check-node-negative \

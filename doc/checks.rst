@@ -277,7 +277,8 @@ target                         reads                                            
 ``equiv-tile-negative``        the tile's netlist with one AND2 turned into an OR2  a difference is proven
 ``flow-gate-tile``             ``final.odb`` of the tile, else ``placed.odb``       no item fails
 ``flow-gate-node``             ``final.odb`` of the node, else ``placed.odb``       no item fails
-``flow-gate-negative``         a faulty copy of the tile's database and SDC         sdc, placement and supply fail
+``flow-gate-negative``         a faulty copy of the tile's database and SDC         sdc, placement, supply and
+                                                                                    (routed) drc fail
 ``flow-gate-node-negative``    the node's database with only ``ahb_haddr``          ``unconstrained`` fails
                                listed as unread
 ``bumps-check-node``           the node's floorplan DEF and the bump sources        the sources equal the straps
@@ -372,8 +373,8 @@ when it differs from the committed one, and its negative moves one point.
 ``flow-gate-negative`` moves the first logic cell of the tile's database by
 half a site, disconnects the VDD pin of the second, and adds a delay on a
 port that does not exist to a copy of the SDC. The gate must fail on
-``sdc``, ``placement`` and ``supply``. The moved cell also gives router
-violations.
+``sdc``, ``placement`` and ``supply``, and on a routed database also on
+``drc``, from the router markers that the moved cell draws.
 
 Flat timing
 -----------

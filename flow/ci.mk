@@ -153,7 +153,8 @@ flow-gate-node-negative:
 
 # a copy of the tile's database with a cell off its site and a VDD pin
 # disconnected, and a copy of its SDC with a port that does not exist. the
-# gate must fail on each of these three items.
+# gate must fail on each of these three items, and on a routed database also
+# on the router markers that the moved cell draws.
 GATE_FAULT := $(CI_TILE)/gate_fault
 GATE_FAULT_SOURCE = $(call ci_last_db,$(TILE_BUILD))
 
@@ -170,6 +171,7 @@ flow-gate-negative:
 	  CI_TILE=$(GATE_FAULT)/run > $(GATE_FAULT)/gate.out 2>&1; status=$$?; \
 	  grep -e '^FAIL' -e '^flow gate' $(GATE_FAULT)/gate.out; \
 	  test $$status -ne 0 || { echo "flow gate negative: the gate passed a faulty database"; exit 1; }; \
-	  for item in placement supply sdc; do \
-	    grep -q -E "^FAIL +$$item " $(GATE_FAULT)/gate.out || { echo "flow gate negative: no failure of $$item"; exit 1; }; done
-	@echo "flow gate negative: failed on placement, supply and sdc as expected"
+	  items="placement supply sdc"; case "$(GATE_FAULT_SOURCE)" in *final.odb) items="$$items drc";; esac; \
+	  for item in $$items; do \
+	    grep -q -E "^FAIL +$$item " $(GATE_FAULT)/gate.out || { echo "flow gate negative: no failure of $$item"; exit 1; }; done; \
+	  echo "flow gate negative: failed on $$items as expected"
