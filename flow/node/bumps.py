@@ -11,7 +11,9 @@ import sys
 PITCH = 43.2
 PAD = 16.0
 STEP = 2.0
-# a VDD row runs over the centres of the upper tile row (y 600.35 um)
+# the rows keep the phase of the first floorplan, where a VDD row ran over
+# the centres of the upper tile row (y 600.35 um). the grid is uniform, so the
+# phase moves the drop by little (run node_route_04: 1.33% VDD, 1.64% VSS).
 VDD_ORIGIN_Y = 600.35 % PITCH
 # VSS bumps sit half a pitch up and between two VSS straps
 VSS_OFFSET = (16.2, 21.6)
