@@ -49,9 +49,47 @@ $(NODE_BUILD)/groute_repaired.odb: $(NODE_BUILD)/cts.odb flow/node/groute.tcl
 $(NODE_BUILD)/route.odb: $(NODE_BUILD)/groute_repaired.odb flow/node/route.tcl
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" $(PNR) flow/node/route.tcl > $(NODE_BUILD)/route.log 2>&1
 
-# hold is repaired once more on the extracted routes, at every corner
-$(NODE_BUILD)/final.def: $(NODE_BUILD)/route.odb flow/node/eco.tcl
-	$(NODE_LAYOUT) CORNERS="slow typical fast" $(PNR) flow/node/eco.tcl > $(NODE_BUILD)/eco.log 2>&1
+# repairs on the extracted routes
+# one corner a session, as the sign-off times them: hold at FF, hold at SS
+# with the fill, then threshold swaps at SS. OpenROAD extracts each session's
+# parasitics from its DEF with the platform's rules and via resistances, as
+# the sign-off does. the layout tool's own extraction read about 10% more
+# capacitance, and port paths up to 8.5 ps slower at SS.
+NODE_ECO = $(NODE_LAYOUT) $(PNR)
+NODE_EXTRACT = $(NODE_LAYOUT) openroad -no_init -no_splash -threads $(THREADS) -exit flow/node/eco_extract.tcl
+NODE_ECO_SCRIPTS = flow/node/libs.tcl flow/node/eco_outputs.tcl
+
+$(NODE_BUILD)/route.def: $(NODE_BUILD)/route.odb flow/node/eco_def.tcl
+	ECO_DB=$< ECO_DEF=$@ $(PNR) flow/node/eco_def.tcl > $(NODE_BUILD)/route_def.log 2>&1
+
+$(NODE_BUILD)/route.spef $(NODE_BUILD)/eco_hold.spef $(NODE_BUILD)/eco.spef: $(NODE_BUILD)/%.spef: $(NODE_BUILD)/%.def flow/node/eco_extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(NODE_EXTRACT) > $(NODE_BUILD)/$*_extract.log 2>&1
+
+$(NODE_BUILD)/eco_hold.odb $(NODE_BUILD)/eco_hold.def &: $(NODE_BUILD)/route.spef flow/node/eco_hold.tcl $(NODE_ECO_SCRIPTS)
+	CORNER=FF $(NODE_ECO) flow/node/eco_hold.tcl > $(NODE_BUILD)/eco_hold.log 2>&1
+
+$(NODE_BUILD)/eco.odb $(NODE_BUILD)/eco.def &: $(NODE_BUILD)/eco_hold.spef flow/node/eco.tcl $(NODE_ECO_SCRIPTS)
+	CORNER=SS $(NODE_ECO) flow/node/eco.tcl > $(NODE_BUILD)/eco.log 2>&1
+
+# the swaps leave every wire in place, and the final layout is extracted
+# again and reported one corner a session
+$(NODE_BUILD)/final.def: $(NODE_BUILD)/eco.spef flow/node/eco_swap.tcl flow/node/eco_report.tcl flow/node/eco_extract.tcl $(NODE_ECO_SCRIPTS)
+	CORNER=SS $(NODE_ECO) flow/node/eco_swap.tcl > $(NODE_BUILD)/eco_swap.log 2>&1 || { rm -f $@; exit 1; }
+	EXTRACT_DEF=$@ EXTRACT_SPEF=$(NODE_BUILD)/final.spef $(NODE_EXTRACT) > $(NODE_BUILD)/final_extract.log 2>&1 \
+	  || { rm -f $@; exit 1; }
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(NODE_ECO) flow/node/eco_report.tcl > $(NODE_BUILD)/eco_report_$$corner.log 2>&1 \
+	    || { rm -f $@; exit 1; }; done
+
+# worst port slack by group on the final layout, one corner a session, in the
+# sign-off's main mode
+NODE_PORT_CORNERS ?= SS TT FF
+.PHONY: node-port-slack
+node-port-slack: $(NODE_BUILD)/final.def flow/node/port_slack.tcl $(NODE_ECO_SCRIPTS)
+	@for corner in $(NODE_PORT_CORNERS); do \
+	  CORNER=$$corner SIGNOFF_MODE=func $(NODE_ECO) flow/node/port_slack.tcl \
+	    > $(NODE_BUILD)/port_slack_$$corner.log 2>&1 || { tail -5 $(NODE_BUILD)/port_slack_$$corner.log; exit 1; }; \
+	  sed -n '/^reference/p; /^port slack/,$$p' $(NODE_BUILD)/port_slack_$$corner.log; done
 
 $(NODE_BUILD)/final.gds: $(NODE_BUILD)/final.def flow/node/gds.py $(TILE_GDS)
 	$(NODE_LAYOUT) TILE_GDS=$(TILE_GDS) $(PYTHON) flow/node/gds.py $< $@ qrd_node > $(NODE_BUILD)/gds.log 2>&1
@@ -63,7 +101,7 @@ doc/images/qrd_node.png: $(NODE_BUILD)/final.def flow/node/picture.tcl
 
 # the tile's own run must have passed on the same GDS and RTL
 node-signoff: $(NODE_BUILD)/final.gds
-	signoff run signoff/qrd_node.toml -j $(THREADS) --out $(BUILD)/signoff-node
+	signoff run signoff/qrd_node.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-node
 
 $(NODE_BUILD)/%.png: $(NODE_BUILD)/%.def flow/node/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \

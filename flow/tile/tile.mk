@@ -61,7 +61,7 @@ doc/images/qrd_tile.png: $(TILE_BUILD)/final.def flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TILE_LAYOUT) TILE_PICTURE=$@ openroad -no_init -no_splash -exit flow/tile/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
 
 tile-signoff: $(TILE_BUILD)/final.gds $(TILE_VIEW_FILES)
-	signoff run signoff/qrd_tile.toml -j $(THREADS) --out $(BUILD)/signoff-tile
+	signoff run signoff/qrd_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-tile
 
 tile-early: $(TILE_BUILD)/placed.def
 	signoff run -j $(THREADS) signoff/qrd_tile.toml --early $< --out $(BUILD)/signoff-early-tile

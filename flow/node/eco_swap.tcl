@@ -1,0 +1,29 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/libs.tcl
+set build $::env(NODE_BUILD)
+
+read_db $build/eco.odb
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# extracted routes with fill
+read_spef $build/eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(NODE_SDC)
+source $flow_dir/eco_outputs.tcl
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# setup at SS by threshold swaps
+# LVT and SLVT cells share footprints and pins, so the swaps move no wire.
+# the margin covers the sign-off's own choice of reference register, whose
+# arrivals lie within a fraction of a ps of this one's.
+repair_timing -setup -setup_margin 1 -sequence vt_swap
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# router check
+set reports $build/reports
+detailed_route -check_only -output_drc $reports/final_drc.rpt
