@@ -392,6 +392,68 @@ M2 rails, and M5 and M6 straps over the SRAMs. It is fed from bumps on a 43.2 um
 static drop is shared as 0.5% in the tile and 2.5% in the node, because the
 drops add. The routed tile draws 20.3 mW at TT (run tile_route_02).
 
+ECO stage
+---------
+
+The node's layout ends with a stage on the routed database, the steps from
+``route.odb`` to ``final.def`` in ``make node-route``. It changes the routed
+layout by incremental steps alone, and it is the stage in which a change after
+the layout is frozen is made, as a script on the frozen routed database.
+Placement and the clock trees stay as they were signed off, and only the nets
+that the change and the stage's repairs touch are routed again.
+
+Every repair of the stage is made with one corner loaded, on parasitics
+extracted from that session's own layout with the platform's rules, as the
+sign-off times the layout. The SDC is read after the parasitics, so that the
+port budgets count from the register that the sign-off picks at that corner.
+The steps run in this order:
+
+1. The routed database is written as DEF and extracted.
+2. Hold is repaired at FF inside an incremental global route, and the
+   detailed router routes the new and changed nets (``eco_hold.tcl``).
+3. The result is extracted, and hold is repaired at SS the same way, for the
+   port registers whose input budgets count from the SS reference register.
+   Decap and filler cells then fill the rows (``eco.tcl``).
+4. The result is extracted, and setup is repaired at SS by threshold swaps
+   alone (LVT to SLVT). The flavours share footprints and pins, so no wire
+   moves. ``final.odb``, ``final.def`` and ``final.v`` are written, and the
+   router checks the layout (``eco_swap.tcl``).
+5. The final layout is extracted into ``final.spef`` and reported one corner
+   a session at SS, TT and FF (``eco_report.tcl``).
+
+The hold repairs keep no margin beyond the SDC's hold uncertainty, and the
+swaps keep 1 ps. ``make node-port-slack`` times the ports by interface on the
+final layout, one corner a session. On run node_route_04 its worst slacks
+agree with the sign-off's within 0.4 ps at SS and FF.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the layout is frozen, a change to the RTL or to a test is made without a
+new synthesis or placement, and the committed sources, tests and layout
+scripts stay as they were signed off. Each change needs a reason from a
+report, a review or a failing test, and is listed with it in section RTL
+freeze. A change is carried through as follows:
+
+1. The change is a patch in ``eco/``. A change to the RTL comes with a layout
+   script that makes the matching netlist edit (cells added, removed, resized
+   or reconnected) with OpenROAD's database commands and removes the wires of
+   every net that it changes, so that the router routes them afresh.
+2. The patch is applied to a copy of the sources in the build folder, never
+   to the committed sources.
+3. The layout script is run on a copy of the frozen ``route.odb``, and the
+   steps above follow on its result, so the touched nets are repaired,
+   routed, filled around and extracted like the rest. A change to a test
+   alone leaves the layout as it is.
+4. For a change to the RTL, the equivalence check proves the new routed
+   netlist equal to the patched RTL, with the tiles and SRAMs compared at
+   their pins, as for the flow's own netlist.
+5. The full sign-off is run again on the patched copy and the new layout. A
+   run record gives the change, the figures before and after, and the
+   verdict.
+
+No ECO has been made in this release, and ``eco/`` holds no patch.
+
 RTL freeze
 ----------
 
