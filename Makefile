@@ -23,7 +23,7 @@ export FLOW_HOME
 SIGNOFF_JOBS ?= 4
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: all model ci ci-model ci-function ci-function-tile ci-function-node ci-tile ci-node signoff signoff-tile signoff-node clean
+.PHONY: all model ci ci-model ci-function ci-function-tile ci-function-node ci-tile ci-node signoff signoff-tile signoff-node release release-tile release-node clean
 
 all: model tile-route node-route
 
@@ -62,7 +62,17 @@ signoff: signoff-tile signoff-node
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
-signoff-node: node-signoff floorplan-check-node bumps-check-node xcheck-node scan-shift-node flat-timing
+signoff-node: node-signoff floorplan-check-node bumps-check-node xcheck-node scan-shift-node flat-timing \
+  liberty-check-node
+
+# the release bars on the layouts that make signoff builds
+release: release-tile release-node
+
+release-tile: $(TILE_BUILD)/final.gds $(TILE_VIEW_FILES)
+	signoff run signoff/qrd_tile.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-tile
+
+release-node: $(NODE_BUILD)/final.gds
+	signoff run signoff/qrd_node.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node
 
 clean:
 	rm -rf $(BUILD)/*
