@@ -162,8 +162,8 @@ are from run node_route_04.
      - The count in the plan includes the estimator's wires. The pins stay
        on both faces, as the requirements place them.
      - global route: the edges over adjusted capacity cluster at the inner
-       corner (53 of 74), all with free tracks; detailed route without
-       markers
+       corner (59 of the 75 in the congestion report lie within 60 um of
+       it), all with free tracks; detailed route without markers
    * - R18
      - The chain-in block at the west end writes the R/z macros up to about
        590 um away with no pipeline register between, which leaves 460 to

@@ -37,3 +37,10 @@ node_route_03,node,cts,0.0,0,10.0,,,56309,8640,3c20e55,clk and hclk trees; clock
 node_route_03,node,groute,0.0,0,8.4,19,,58966,9196,3c20e55,19 gcell edges over the adjusted capacity with free tracks; two rounds of repair
 node_route_03,node,route,0.0,0,9.6,,0,59194,9215,3c20e55,228 hold buffers; 710 threshold swaps against input budgets 20 ps later; 520 router markers on the notch faces set apart; setup 0.0 is a lockup latch borrowing
 tile_route_01,tile,signoff,23.0,0,9.1,0,0,46317,7364.1,4bd4bcc,SIGNOFF PASS again with the tile testbench of 1f06a22 (coverage 100/100; mutants 29 of 30 and 17 of 20); layout unchanged
+tile_route_02,tile,route,21.0,0,9.4,0,0,47829,7426,1043080,outline 110.6 x 91.5 um at the same area (height 0.82 of width); flow otherwise that of tile_route_01
+tile_route_02,tile,signoff,24.7,0,9.6,0,0,46888,7387.8,1043080,SIGNOFF PASS; power 20.31 mW at TT; IR drop 0.20%; die 10122 um2 against the goal of 10300
+node_route_04a,node,groute,-29.9,-327.4,7.9,15,,,,7a508a2,new floorplan 481.2 x 514.1 um with soft blockages in the gaps between northern tiles; repair buffers legalized into the gaps and upper-row nets detoured; -33.3 ps after the routed stage
+node_route_04,node,place,0.0,0,11.3,,,,130513,dbf6b88,gaps between northern tiles blocked outright and their rows removed; area with macros
+node_route_04,node,groute,0.0,0,8.8,81,,,,dbf6b88,81 gcell edges over the adjusted capacity with free tracks; 59 of the 75 in the congestion report within 60 um of the inner corner
+node_route_04,node,route,0.0,0,1.0,,0,53896,8544.9,dbf6b88,routed stage one corner a session on OpenROAD extraction without margins; 10 hold buffers; no router marker; setup 0.0 is a lockup latch borrowing
+node_route_04,node,signoff,0.0,0,0.9,,0,53896,8544.9,dbf6b88,partial sign-off (all but function and decks) passes; power 317.0 mW at TT; IR drop 1.33% VDD and 1.64% VSS; die 247400 um2 against 260000

@@ -1,18 +1,18 @@
 name,figure,value
 qrd_node,bench_cycles_per_subcarrier,50.22
-qrd_node,cell_area_um2,9214.71
-qrd_node,core_area_um2,343235
-qrd_node,die_area_um2,348345
+qrd_node,cell_area_um2,8544.89
+qrd_node,core_area_um2,243119
+qrd_node,die_area_um2,247400
 qrd_node,excepted_endpoints,630
 qrd_node,exceptions,9
-qrd_node,hold_slack_ns,0.009359
+qrd_node,hold_slack_ns,0.000928
 qrd_node,max_delays_ns,26.318
 qrd_node,period_ns,0.709
-qrd_node,power_mw,319.324
+qrd_node,power_mw,316.977
 qrd_node,setup_slack_ns,0
-qrd_node,synth_cells,31782
-qrd_node,timed_endpoints,55630
-qrd_node,wire_length_um,1.4304e+06
+qrd_node,synth_cells,31768
+qrd_node,timed_endpoints,55620
+qrd_node,wire_length_um,1.36962e+06
 qrd_tile,bench_cycles_per_subcarrier,514
 qrd_tile,cell_area_um2,7364.08
 qrd_tile,core_area_um2,9690.38

@@ -1,0 +1,350 @@
+Diepholzan-QRD node integration guide
+=====================================
+
+``qrd_node`` is the recursive QR node of the massive-MIMO uplink baseband,
+delivered to chip integration as a hard macro in ASAP7. It holds ten rotation
+tiles (``qrd_tile``), 13 SRAM macros (``fakeram7_64x256``) and the chain,
+estimator, dispatch, gather and AHB-Lite logic around them, and is closed for
+a 709 ps core clock at SS (0.63 V, 100 C). Its outline is an L, the bounding
+box less its southwest quarter. That quarter, the notch, is left to the
+channel estimator partition, which feeds the estimator port across the two
+inner faces of the notch. Signals are routed up to M7, and a supply mesh on
+M8 and M9 is fed directly from bumps.
+
+The ports, beat formats, register map and reset behaviour are defined in the
+Diepholzan-QRD interface specification. With ten tiles the goal is at most
+60 clk cycles a subcarrier, and the node bench measured 50.22 on its
+workload (run node_route_03).
+
+Figures of the current layout
+-----------------------------
+
+The current floorplan has not yet been routed. Rows that cite the plan give
+the floorplan of the Diepholzan-QRD implementation plan, section Floorplan.
+Rows that cite a run were measured on the previous floorplan of the node
+(530.5 x 656.6 um, run node_route_03) and the previous outline of the tile
+(123.8 x 81.8 um, run tile_route_01). Each row is replaced when the current
+layout has been signed off.
+
+=========================================  ===================================  ===========================
+figure                                     value                                source
+=========================================  ===================================  ===========================
+outline, bounding box                      481.2 x 514.1 um (247,400 um2)       plan
+notch, southwest quarter                   240.6 x 257.0 um                     plan
+tile outline                               110.6 x 91.5 um                      plan
+setup, worst of SS, TT and FF, both modes  0.0 ps (a scan lockup latch that     run node_route_03
+                                           borrows)
+hold, worst of SS, TT and FF, both modes   +9.4 ps (FF)                         run node_route_03
+tightest scatter or gather stage, flat     +42.7 ps setup at SS                 run node_route_03
+clk arrival at the port budgets'           508.7 ps at SS                       run node_route_03, layout
+reference register                                                              of the flow of 4bd4bcc
+clock skew, port skew, clock slew          65.9 ps, 20.8 ps, 29.4 ps            run node_route_03
+router violations, DRC deck violations     0, 0                                 run node_route_03
+cells outside the tiles and SRAMs          59,194 (9,215 um2)                   run node_route_03
+power at TT on the workload                319.3 mW, 295.0 mW of it in the      run node_route_03
+                                           tiles and SRAMs
+static drop, VDD and VSS                   1.34% and 1.12%                      run node_route_03
+bump sites in the sign-off configuration   131 VDD and 126 VSS                  layout of run node_route_03
+tile setup at SS and hold at FF            +23.0 ps and +9.1 ps                 run tile_route_01
+tile power at TT on its workload           20.49 mW                             run tile_route_01
+tile static drop                           0.23%                                run tile_route_01
+=========================================  ===================================  ===========================
+
+Outline and orientation
+-----------------------
+
+Coordinates in this guide and in the pin order table are those of the macro,
+whose origin is the lower left corner of the bounding box and therefore lies
+in the notch. In R0 the notch is at the southwest corner, the chain pins are
+on the west and east edges along the spine, and the fabric and scan pins are
+on the north edge.
+
+The node may be placed R0 or MX. The reasons follow from the floorplan:
+
+- The top-level wires cross the tiles only on M7, which runs upright, and the
+  mesh has M8 straps across and M9 straps upright. The pins on the west and
+  east edges and on the east face of the notch are on M4, which runs across,
+  and the pins on the north edge and the north face of the notch are on M5,
+  which runs upright. Any turn by 90 degrees (R90, R270, MXR90, MYR90) would
+  lay all of these against the preferred direction of their layers.
+- MY and R180 keep the layer directions but exchange the west and east edges.
+  The pins are placed for a chain that runs from west to east, with the
+  chain-in block at the west end of the spine and chain out of one node facing
+  chain in of the next, so neither is allowed.
+- In R0 and MX alike the notch lies on the west side, at the chain-in end,
+  and holds the estimator partition. MX moves it to the northwest corner and
+  the north-edge pins to the south edge.
+
+MX also moves the spine, and with it the chain pins, from just above the
+middle of the height to just below it, about 50 um lower. Two nodes that
+follow each other in the chain should therefore share an orientation.
+
+The pins lie on the M4 and M5 tracks of the platform (pitch 0.048 um, offset
+0.012 um) in the frame of the macro. For them to fall on chip tracks of the
+same pattern, the origin of a node placed R0 must lie on a multiple of
+0.048 um in x and y. The height (514.08 um) is a whole number of M4 pitches,
+so the mirrored M4 pins of a node placed MX fall halfway between tracks
+unless the y of its origin is an odd multiple of 0.024 um.
+
+Signals use all layers up to M7 and the mesh M8 and M9 over the whole
+outline, so the chip must route no wire across the node.
+
+The notch
+---------
+
+The notch belongs to the estimator partition, which may fill it up to both
+inner faces. No row, cell, macro or wire of the node may lie in it. The
+floorplan obstructs all layers from M1 to M9 over the notch, M4 and M5 up to
+0.3 um short of the faces, so that the obstruction keeps its spacing from the
+pins.
+
+The 260 pins on the notch faces (the estimator port, ``clk`` and ``rst_n``)
+stand 0.1 um inside the face, beyond the 0.048 um end-of-line keepout of M4
+and M5, so no pin touches the boundary where the estimator abuts. A wire from
+the notch reaches each of them across that 0.1 um strip, on the layer and
+track of the pin. Across the north face those wires run upright on M5, and
+across the east face they run across on M4.
+
+``clk`` and ``rst_n`` stand on the north face within 6 um of the inner
+corner, where the clock tree of the node has its root. The core clock and
+core reset of the chip therefore reach the node from inside the notch, and
+the estimator partition must leave room for those two wires or carry them
+through.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.4 um rectangle drawn inward from its edge.
+Pin positions and the order along each edge are in the pin order table that
+``make views`` writes into ``build/qrd_node/views/``. Edges below are those
+of R0.
+
+====================  ==================================================  =================  =====  ==============================
+interface             ports                                               edge               layer  stretch
+====================  ==================================================  =================  =====  ==============================
+chain in              ``chain_in_valid``, ``chain_in_last``,              west               M4     along the spine
+                      ``chain_in_ready``, ``chain_in_index[10:0]``,
+                      ``chain_in_data[127:0]`` (142 pins)
+chain out             ``chain_out_valid``, ``chain_out_last``,            east               M4     along the spine
+                      ``chain_out_ready``, ``chain_out_index[10:0]``,
+                      ``chain_out_data[127:0]`` (142 pins)
+estimator, low half   ``est_valid``, ``est_data[127:0]`` (129 pins)       notch, north face  M5     6 to 60 um west of the inner
+                                                                                                    corner
+estimator, high half  ``est_data[255:128]``, ``est_ready`` (129 pins)     notch, east face   M4     2 to 60 um south of the inner
+                                                                                                    corner
+core clock and reset  ``clk``, ``rst_n``                                  notch, north face  M5     within 6 um of the inner
+                                                                                                    corner
+fabric                ``ahb_*`` (86 pins), ``hclk``, ``hresetn``,         north              M5     middle of the edge, 0.96 um
+                      ``scan_en``                                                                   a pin
+scan, even chains     ``scan_in`` and ``scan_out`` of chains 0, 2 to 16   north              M5     west of the fabric pins
+scan, odd chains      ``scan_in`` and ``scan_out`` of chains 1, 3 to 15   north              M5     east of the fabric pins
+supply                ``VDD``, ``VSS``                                    the mesh           M9     all straps
+====================  ==================================================  =================  =====  ==============================
+
+Each ``scan_in`` pin stands next to the ``scan_out`` pin of its chain.
+
+Clocks
+------
+
+=========  ===========  ==========  ==========================================
+clock      period       shift mode  pin
+=========  ===========  ==========  ==========================================
+``clk``    709 ps       10 ns       notch north face, beside the inner corner
+``hclk``   2.0 ns       10 ns       middle of the north edge
+=========  ===========  ==========  ==========================================
+
+``clk`` and ``hclk`` are asynchronous to each other, and the chip need not
+relate them. Every crossing inside the node passes a two-flop synchronizer or
+is a word held stable by a handshake whose request passes one. The
+constraints bound those paths with ``set_max_delay -ignore_clock_latency``
+and cut their hold checks.
+
+The constraints set a clock uncertainty of 25 ps for setup and 8 ps for hold
+on both clocks in all modes, and derates of 0.95 (early) and 1.05 (late) on
+all cells and nets. The SRAM has a typical view only, so its cell delays are
+derated by 0.90 and 1.10.
+
+The port budgets below count from the mean arrival of the clock at the
+registers of the node, not from the clock pin. The clock tree of the chip
+must therefore treat the ``clk`` pin as a sink whose insertion delay is the
+arrival given in the table of figures, so that the registers of the node and
+those of its neighbours are clocked together. The insertion delay of
+``hclk`` has not been recorded.
+
+Every input, the clocks included, was timed as driven by a
+``BUFx4_ASAP7_75t_L``, and each output with a load of 10 fF. The driver in
+the chip at an input must be at least as strong, and the wire and receivers
+at an output must load it by no more.
+
+Resets
+------
+
+=============  ================================  ===============  ===========================
+reset          kind                              minimum length   timing at the pin
+=============  ================================  ===============  ===========================
+``rst_n``      core reset, active low, both      24 clk cycles    none, the path to the
+               edges asynchronous                                 synchronizer is bounded to
+                                                                  one clk period inside
+``hresetn``    fabric reset, active low,         8 hclk cycles    as an AHB address-phase
+               synchronous to ``hclk``                            input (see Port budgets)
+=============  ================================  ===============  ===========================
+
+All flops of the node reset synchronously. ``rst_n`` passes a two-flop
+synchronizer and a pipelined distribution, which sets its minimum length.
+``hresetn`` is used in the fabric domain as it comes and reaches the core
+domain through a synchronizer.
+
+A core reset alone clears the subcarrier table, the tiles and all core
+counters, and drops chain out. ``chain_in_ready`` and ``est_ready`` stay low
+through the reset and until the core has received the configuration again,
+which the fabric side sends as soon as it sees the core leave reset. The node
+is then stopped, and both inputs accept and discard all beats until software
+writes START.
+
+A fabric reset alone returns all registers to their reset values and ends any
+transfer in flight. The core keeps running and keeps its state, and waits for
+the configuration, which the fabric side sends with the reset values once it
+leaves reset. The first AHB transfer in the cycle after ``hresetn`` rises is
+accepted. STATUS and the counters read their reset values until the first
+status snapshot arrives, at most 8 hclk cycles after ``hresetn`` rises.
+
+The two resets together act as both. No port accepts a transfer while the
+logic behind it is in reset.
+
+Port budgets
+------------
+
+A budget is the share of the clock period that lies outside the node. For an
+input it is the latest arrival of the data at the pin, and for an output the
+time that the receiver needs from the pin, wire and setup included. Both are
+counted from the mean clock arrival at the registers of the node. The node
+keeps the rest of the period, so the constraints of a neighbour on the same
+signals carry the complement, the period less the budget.
+
+=======================================  =========  ================  ==========================
+ports                                    clock      budget            complement, for the
+                                                                      neighbour
+=======================================  =========  ================  ==========================
+``chain_in_*``, ``chain_out_*``          ``clk``    355 ps            354 ps
+``est_*``                                ``clk``    250 ps            459 ps
+``ahb_*``, ``hresetn``                   ``hclk``   900 ps            1,100 ps
+``scan_en``, ``scan_in`` and             ``clk``    40% (283.6 ps)    60% (425.4 ps)
+``scan_out`` of chains 0 to 15
+``scan_in[16]``, ``scan_out[16]``        ``hclk``   40% (800 ps)      60% (1,200 ps)
+every port, shift mode                   both       40% (4.0 ns)      60% (6.0 ns)
+=======================================  =========  ================  ==========================
+
+The first five rows hold in the ``func`` mode. In the ``shift`` mode all
+ports, ``rst_n`` included, are held to 40% of the 10 ns period. The hold
+budget of each port is 0 ps in both modes. A neighbour must hold each input
+until the mean clock arrival at the registers of the node, and the outputs of
+the node change no earlier than that arrival.
+
+``rst_n`` has no budget in ``func``. It is asynchronous at the pin, and the
+node bounds its path to the first synchronizer stage to one clk period.
+
+Where chain out of one node drives chain in of the next, both nodes have
+timed their sides against 355 ps outside, which leaves 2 x 355 - 709 = 1 ps
+of the period, plus the 25 ps of setup uncertainty that each node has set
+aside and the link needs only once. If the chip times the link with the same
+uncertainties, the wire delay and any lateness of the clock at the sending
+node against the receiving one must together stay within 26 ps. For hold,
+the clock may arrive at the receiving node at most 8 ps plus the wire delay
+later than at the sending one.
+
+Scan
+----
+
+Every flop is an SDFH scan flop with QN alone, so each inverts the bit that
+it passes on. The node has 17 chains, with ``scan_in[n]`` feeding and
+``scan_out[n]`` ending chain n.
+
+=============================  =========  ========================================  ================
+chains                         clock      content                                   flops
+=============================  =========  ========================================  ================
+ten of chains 0 to 15          ``clk``    the four chains of one tile in turn,      8,609 each
+                                          between a head and a tail flop of the
+                                          node
+the other six of 0 to 15       ``clk``    the other ``clk`` flops of the node, in   equal within one
+                                          six strips across it                      flop
+16                             ``hclk``   the flops of the fabric side              see the table
+=============================  =========  ========================================  ================
+
+Each tile takes the chain whose pins lie nearest its scan pins, so which
+chains pass through tiles, and the length of each chain, are read from the
+scan chain table that the stitch writes (``build/qrd_node/scan_chains.tsv``).
+The chains hold 96,731 flops in all, 10,661 of the node and 8,607 in each
+tile. The longest chains are those through the tiles, so a full load takes
+8,609 shift cycles (86.1 us at 10 ns). A lockup latch stands wherever a chain
+changes clock branch or enters or leaves a tile. It is clocked by the branch
+that the chain leaves and adds no shift cycle.
+
+``scan_en`` is 0 in functional operation and 1 while the chains shift. It has
+a buffer tree of its own, and it is also the test enable of the clock gates,
+so all gates are open during a shift. The layout gives ``scan_en`` two clk
+periods from its pin to each flop, and the sign-off holds it constant in each
+mode. It must therefore settle at least two clk periods (1,418 ps) before the
+first edge that depends on it.
+
+In the ``shift`` mode both clocks run at 10 ns. The shift check drives
+``hclk`` with the same waveform as ``clk``, holds both resets asserted and
+the functional inputs at 0, and shifted all chains of the routed node intact
+(run node_route_03).
+
+Power
+-----
+
+The node has one supply, VDD and VSS, and its pins are the M9 straps.
+
+=============  ===============================  ================================
+layer          straps                           joins
+=============  ===============================  ================================
+M9             2.0 um every 10.8 um, upright    bumps to M8
+M8             2.0 um every 10.8 um, across     M9 to M7
+M7             0.288 um every 5.4 um, upright   the M6 pins of the tiles and the
+                                                rails
+M5, M6         over the SRAMs only              the M4 pins of the SRAMs
+M1, M2         rails along each row             the cells
+=============  ===============================  ================================
+
+The node draws no bump or pad. The bumps of the chip are 16 um pads on a
+43.2 um grid for each rail, with VSS offset from VDD by 16.2 um across and
+21.6 um up. Each pad stands midway between two M9 straps of its rail, and the
+drop analysis feeds each of those straps every 2 um along the pad. The
+sign-off configuration lists these feed points as the sites, and the bumps of
+the chip must land on them (mirrored in y for MX).
+
+The static drop budget of 3% is shared as 0.5% in the tile and 2.5% in the
+node, because the two drops add. The analysis holds the supply ideal at the
+bump sites, so any drop in the bumps and the package is outside this budget.
+Power at TT is taken from the workload of the node bench, with each SRAM
+counted at 3 mW. The measured drop and power are in the table of figures.
+
+Known limitations
+-----------------
+
+- The current floorplan and the current outline of the tile have not been
+  routed. The figures that name a run belong to the previous layouts.
+- The SRAM has a typical view only and no layout. Timing and power at and
+  near the SRAMs are estimates, and the SRAMs are empty cells (black boxes)
+  in the GDS of the node, to be filled when the GDS of the chip is merged.
+- The bump sites in the sign-off configuration were written from the straps
+  of the previous floorplan and must be written again from the current one.
+  The script that writes them still places the VDD rows over the centres of
+  the upper tile row of the previous floorplan (y = 600.35 um).
+- In the previous layout the router drew a zero-width marker at each of the
+  260 notch-face pins against the notch (520 markers), which no sign-off check
+  reads as a violation. The pins now stand 0.1 um inside the faces to clear
+  them, which a routed layout has yet to confirm.
+- The floorplan check of the node finds rows, cells and macros in the notch,
+  but not wires. No check yet shows that the router keeps out of the 0.3 um
+  strips that the M4 and M5 obstruction leaves open along the notch faces.
+- The timing sessions of the flow load all corners and pick another reference
+  register for the port budgets than the sign-off, which times one corner a
+  session. The routed stage keeps 20 ps of margin on both sides of the input
+  budgets in place of a common reference.
+- The constraints set no clock slew limit. The sign-off measures clock slew
+  at each pin of the trees against its limit of 60 ps.
+- Three mutants of the pick order of the tile sequencer are caught by no
+  test. The argument that they are harmless rests on a search of load
+  timings, not on a proof.
