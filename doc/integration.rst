@@ -13,41 +13,39 @@ M8 and M9 is fed directly from bumps.
 
 The ports, beat formats, register map and reset behaviour are defined in the
 Diepholzan-QRD interface specification. With ten tiles the goal is at most
-60 clk cycles a subcarrier, and the node bench measured 50.22 on its
-workload (run node_route_03).
+60 clk cycles a subcarrier, and the node bench measures 50.22 on its
+workload.
 
 Figures of the current layout
 -----------------------------
 
-The current floorplan has not yet been routed. Rows that cite the plan give
-the floorplan of the Diepholzan-QRD implementation plan, section Floorplan.
-Rows that cite a run were measured on the previous floorplan of the node
-(530.5 x 656.6 um, run node_route_03) and the previous outline of the tile
-(123.8 x 81.8 um, run tile_route_01). Each row is replaced when the current
-layout has been signed off.
+The figures below come from the full sign-off of the current layout (runs
+node_route_04 and tile_route_02, made by ``make signoff`` on a clean clone,
+see the README) and from the project's own checks of the same layout.
 
 =========================================  ===================================  ===========================
 figure                                     value                                source
 =========================================  ===================================  ===========================
-outline, bounding box                      481.2 x 514.1 um (247,400 um2)       plan
-notch, southwest quarter                   240.6 x 257.0 um                     plan
-tile outline                               110.6 x 91.5 um                      plan
-setup, worst of SS, TT and FF, both modes  0.0 ps (a scan lockup latch that     run node_route_03
+outline, bounding box                      481.2 x 514.1 um (247,400 um2)       run node_route_04
+notch, southwest quarter                   240.6 x 257.0 um                     run node_route_04
+tile outline                               110.6 x 91.5 um                      run tile_route_02
+setup, worst of SS, TT and FF, both modes  0.0 ps (a scan lockup latch that     run node_route_04
                                            borrows)
-hold, worst of SS, TT and FF, both modes   +9.4 ps (FF)                         run node_route_03
-tightest scatter or gather stage, flat     +42.7 ps setup at SS                 run node_route_03
-clk arrival at the port budgets'           508.7 ps at SS                       run node_route_03, layout
-reference register                                                              of the flow of 4bd4bcc
-clock skew, port skew, clock slew          65.9 ps, 20.8 ps, 29.4 ps            run node_route_03
-router violations, DRC deck violations     0, 0                                 run node_route_03
-cells outside the tiles and SRAMs          59,194 (9,215 um2)                   run node_route_03
-power at TT on the workload                319.3 mW, 295.0 mW of it in the      run node_route_03
-                                           tiles and SRAMs
-static drop, VDD and VSS                   1.34% and 1.12%                      run node_route_03
-bump sites in the sign-off configuration   131 VDD and 126 VSS                  layout of run node_route_03
-tile setup at SS and hold at FF            +23.0 ps and +9.1 ps                 run tile_route_01
-tile power at TT on its workload           20.49 mW                             run tile_route_01
-tile static drop                           0.23%                                run tile_route_01
+worst setup that borrows nothing, SS       +21.2 ps (``chain_out_ready``)       run node_route_04
+hold, worst of SS, TT and FF, both modes   +0.9 ps (SS)                         run node_route_04
+tightest scatter or gather stage, flat     +126.8 ps setup at SS (gather 1)     run node_route_04
+clk arrival at the registers (mean)        447.5 ps SS, 326.1 ps TT, 258.1 ps   run node_route_04
+                                           FF
+hclk arrival at the registers (mean)       92.7 ps SS, 68.8 ps TT, 55.0 ps FF  run node_route_04
+clock skew, port skew, clock slew          67.3 ps, 28.5 ps, 25.0 ps            run node_route_04
+router violations, DRC deck violations     0, 0                                 run node_route_04
+cells outside the tiles and SRAMs          53,896 (8,545 um2)                   run node_route_04
+power at TT on the workload                317.0 mW, 293.2 mW of it in the      run node_route_04
+                                           tiles and SRAMs (estimate)
+static drop, VDD and VSS                   1.33% and 1.64%                      run node_route_04
+tile setup at SS and hold at FF            +24.7 ps and +9.6 ps                 run tile_route_02
+tile power at TT on its workload           20.31 mW                             run tile_route_02
+tile static drop                           0.20%                                run tile_route_02
 =========================================  ===================================  ===========================
 
 Outline and orientation
@@ -168,8 +166,7 @@ The port budgets below count from the mean arrival of the clock at the
 registers of the node, not from the clock pin. The clock tree of the chip
 must therefore treat the ``clk`` pin as a sink whose insertion delay is the
 arrival given in the table of figures, so that the registers of the node and
-those of its neighbours are clocked together. The insertion delay of
-``hclk`` has not been recorded.
+those of its neighbours are clocked together. The same holds for ``hclk``.
 
 Every input, the clocks included, was timed as driven by a
 ``BUFx4_ASAP7_75t_L``, and each output with a load of 10 fF. The driver in
@@ -288,8 +285,10 @@ first edge that depends on it.
 
 In the ``shift`` mode both clocks run at 10 ns. The shift check drives
 ``hclk`` with the same waveform as ``clk``, holds both resets asserted and
-the functional inputs at 0, and shifted all chains of the routed node intact
-(run node_route_03).
+the functional inputs at 0, and shifts all chains of the routed node intact
+(run node_route_04). It then drops ``scan_en`` for one capture edge and
+asserts that ``scan_en`` changes at least two clk periods before every
+``clk`` and ``hclk`` edge.
 
 Power
 -----
@@ -323,26 +322,18 @@ counted at 3 mW. The measured drop and power are in the table of figures.
 Known limitations
 -----------------
 
-- The current floorplan and the current outline of the tile have not been
-  routed. The figures that name a run belong to the previous layouts.
 - The SRAM has a typical view only and no layout. Timing and power at and
   near the SRAMs are estimates, and the SRAMs are empty cells (black boxes)
   in the GDS of the node, to be filled when the GDS of the chip is merged.
-- The bump sites in the sign-off configuration were written from the straps
-  of the previous floorplan and must be written again from the current one.
-  The script that writes them still places the VDD rows over the centres of
-  the upper tile row of the previous floorplan (y = 600.35 um).
-- In the previous layout the router drew a zero-width marker at each of the
-  260 notch-face pins against the notch (520 markers), which no sign-off check
-  reads as a violation. The pins now stand 0.1 um inside the faces to clear
-  them, which a routed layout has yet to confirm.
+- The Liberty views carry timing only, no power. The power of the node comes
+  from its sign-off on the workload.
+- Paths that the node's constraints bound by ``set_max_delay`` (``rst_n``,
+  ``hresetn`` into the core domain, ``scan_en`` to the ``hclk`` flops) appear
+  in the Liberty views as ordinary clocked arcs. The chip's constraints must
+  restate those bounds.
 - The floorplan check of the node finds rows, cells and macros in the notch,
-  but not wires. No check yet shows that the router keeps out of the 0.3 um
+  but not wires. No check shows that the router keeps out of the 0.3 um
   strips that the M4 and M5 obstruction leaves open along the notch faces.
-- The timing sessions of the flow load all corners and pick another reference
-  register for the port budgets than the sign-off, which times one corner a
-  session. The routed stage keeps 20 ps of margin on both sides of the input
-  budgets in place of a common reference.
 - The constraints set no clock slew limit. The sign-off measures clock slew
   at each pin of the trees against its limit of 60 ps.
 - Three mutants of the pick order of the tile sequencer are caught by no
