@@ -95,3 +95,40 @@ gather 4 east-end merge to chain out     384.7          56.5
 =======================================  =============  =============
 
 Every tile takes four edges on both latency paths.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit ``2467a30`` (build/
+empty) rebuilt both levels from the RTL, ran the full sign-off of each and
+the project's own checks, and ended with exit status 0 in 99 minutes. The
+layouts and figures equal those of the runs above. The lines of the two
+runs::
+
+  SIGNOFF PASS qrd_tile: 27 passed; not applicable: lock, frozen, macros, antenna,
+    rebuilt, levels, faults
+  figures: bench_cycles_per_subcarrier=50.22 synth_cells=31768 die_area_um2=2.474e+05
+    core_area_um2=2.4312e+05 cell_area_um2=8544.9 wire_length_um=1.3696e+06
+    power_mw=316.98 period_ns=0.709 setup_slack_ns=0 hold_slack_ns=0.000928
+  SIGNOFF PASS qrd_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's lock check had nothing to compare, since the clone had no locked
+limits beside it when that run started. They were linked in before the
+node's run, which compared and passed them, as did the tile's release run on
+the same layout.
+
+=========================================  =============  =============  =============
+node, func mode                            SS             TT             FF
+=========================================  =============  =============  =============
+setup WNS (ps)                             0.0 (latch)    +3.3           +66.1
+hold WNS (ps)                              +0.9           +3.5           +2.0
+TNS, setup and hold (ps)                   0              0              0
+=========================================  =============  =============  =============
+
+In shift mode setup is +4,542 ps or more and hold equals func mode's. The
+worst setup path that borrows nothing is +21.2 ps at SS, from
+``chain_out_ready`` to ``u_gather.delivered``. Power is 317.0 mW at TT (293.2
+mW in the tiles and SRAMs, an estimate for the SRAMs), the static drop 1.33%
+on VDD and 1.64% on VSS, the clock skew 67.3 ps, the port skew 28.5 ps and
+the clock slew 25.0 ps. Mutants 28 of 30 and 18 of 20, coverage 100% of
+lines and branches. Nothing was skipped.
