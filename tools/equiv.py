@@ -91,7 +91,7 @@ def write_job(args):
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
+        f"mode: {args.mode}",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
@@ -99,11 +99,18 @@ def write_job(args):
     # with several clocks the glitch and crossing guard cannot be kept
     if len(args.clock) > 1:
         lines.append("control_rule: off")
+    # a sequential comparison from reset holds the reset for reset_cycles ticks
+    if args.reset:
+        pairs = ", ".join(f"{name_value.split('=')[0]}: {name_value.split('=')[1]}" for name_value in args.reset)
+        lines.append(f"reset: {{{pairs}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.constant:
         pairs = ", ".join(f"{name_value.split('=')[0]}: {name_value.split('=')[1]}" for name_value in args.constant)
         lines.append(f"constants: {{{pairs}}}")
     if args.ignore_cell:
         lines.append(f"ignored_cells: {quoted(args.ignore_cell)}")
+    if args.trace:
+        lines.append(f"trace_vcd: '{name}.vcd'")
     lines += [
         f"hints: {quoted([stages])}",
         f"threads: {args.threads}",
@@ -158,6 +165,10 @@ def main():
     job.add_argument("--stages", required=True)
     job.add_argument("--lib", action="append", default=[])
     job.add_argument("--clock", action="append", required=True)
+    job.add_argument("--mode", choices=["replace", "reset"], default="replace")
+    job.add_argument("--reset", action="append", default=[])
+    job.add_argument("--reset-cycles", type=int, default=1)
+    job.add_argument("--trace", action="store_true")
     job.add_argument("--constant", action="append", default=[])
     job.add_argument("--remove-port", action="append", default=[])
     job.add_argument("--ignore-cell", action="append", default=[])
