@@ -10,6 +10,7 @@ export FLOW_HOME
 -include model/model.mk
 -include model/schedule.mk
 -include formal/cordic.mk
+-include formal/survivors/survivors.mk
 -include tb/tile_ctl/tile_ctl.mk
 -include tb/bench.mk
 -include flow/tile/tile.mk

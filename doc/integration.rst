@@ -336,6 +336,5 @@ Known limitations
   strips that the M4 and M5 obstruction leaves open along the notch faces.
 - The constraints set no clock slew limit. The sign-off measures clock slew
   at each pin of the trees against its limit of 60 ps.
-- Three mutants of the pick order of the tile sequencer are caught by no
-  test. The argument that they are harmless rests on a search of load
-  timings, not on a proof.
+- Five mutants of the tile's control logic are caught by no test and not
+  proved equivalent. No legal load timing that reaches them was found.

@@ -6,6 +6,10 @@ an age matrix of the rows and picks the one row that no other row with a
 candidate outranks. This script replays random load timings with that matrix,
 optionally altered, and reports every cycle in which the pick differs from
 the age order or is not exactly one row.
+
+The holds search loads every subcarrier with one or two chosen beats held
+back instead, over a grid of wait times, and also counts the rotation
+schedules that it sees, taken from the first rotation on.
 """
 
 import argparse
@@ -113,6 +117,39 @@ def load_timing(rng):
     return cycles
 
 
+def held_timings(longest):
+    """One beat held back for 0 to longest cycles and a few long waits, then
+    every pair of row beats held back over a coarse grid."""
+    waits = list(range(longest + 1)) + [200, 300, 600]
+    for beat in range(1, sm.LOAD_BEATS):
+        for wait in waits:
+            yield {beat: wait}
+    grid = [1, 2, 3, 5, 8, 11, 13, 21, 34, 55]
+    for first in range(sm.ROW_BEAT, sm.LOAD_BEATS):
+        for second in range(first + 1, sm.LOAD_BEATS):
+            for first_wait in grid:
+                for second_wait in grid:
+                    yield {first: first_wait, second: second_wait}
+
+
+def held_trial(job):
+    holds, variant, subcarriers = job
+    cycles = [0]
+    for beat in range(1, sm.LOAD_BEATS):
+        cycles.append(cycles[-1] + 1 + holds.get(beat, 0))
+    older = [[1 if a < b else 0 for b in range(ROWS)] for a in range(ROWS)]
+    schedule = None
+    for n in range(subcarriers):
+        run = RowPicks(cycles, older, variant).run()
+        if run.fault:
+            return "holds %s, subcarrier %d, load beats %s: %s" % (holds, n, cycles, run.fault), None
+        if schedule is None:
+            first = min(run.rot.values())
+            schedule = tuple(sorted((task, cycle - first) for task, cycle in run.rot.items()))
+        older = run.older
+    return None, schedule
+
+
 def trial(job):
     seed, variant, subcarriers = job
     rng = random.Random(seed)
@@ -133,7 +170,25 @@ def main():
                         help="random runs, each a sequence of subcarriers")
     parser.add_argument("--subcarriers", type=int, default=3)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--search", choices=["random", "holds"], default="random",
+                        help="random load timings, or chosen beats held back")
+    parser.add_argument("--longest", type=int, default=120,
+                        help="longest wait of a single held beat, cycle by cycle")
     args = parser.parse_args()
+
+    if args.search == "holds":
+        jobs = [(holds, args.variant, args.subcarriers) for holds in held_timings(args.longest)]
+        with Pool(args.jobs) as pool:
+            results = list(pool.imap_unordered(held_trial, jobs, chunksize=16))
+        faults = [fault for fault, _ in results if fault]
+        schedules = {schedule for _, schedule in results if schedule}
+        for fault in sorted(faults)[:10]:
+            print(fault)
+        print("%s (%s): %d of %d held-beat load timings of %d subcarriers differ from the age order, "
+              "rotation schedules seen from the first rotation on: %d"
+              % (args.variant, VARIANTS[args.variant], len(faults), len(jobs), args.subcarriers,
+                 len(schedules)))
+        return 1 if faults else 0
 
     jobs = [(seed, args.variant, args.subcarriers) for seed in range(args.seeds)]
     with Pool(args.jobs) as pool:
