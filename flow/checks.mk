@@ -52,6 +52,16 @@ floorplan-check-negative: $(CHECKS_BUILD)/qrd_tile/floorplan.def
 	  $(NEGATIVE_BUILD)/qrd_node/logs $(PNR) flow/checks/floorplan_node.tcl || status=1; \
 	exit $$status
 
+# the node's cases alone, for a node whose tile is checked elsewhere
+.PHONY: floorplan-check-node-negative
+floorplan-check-node-negative: THREADS = 1
+floorplan-check-node-negative:
+	@test -f $(NODE_CHECK_DEF) || { echo "floorplan check: no $(NODE_CHECK_DEF)"; exit 1; }
+	@$(PYTHON) flow/checks/bad_layouts.py node $(NODE_CHECK_DEF) $(NEGATIVE_BUILD)/qrd_node \
+	  --settings tests/cases/checks/routing_node
+	@$(CHECK_LAYOUT) flow/checks/run_cases.sh node $(NEGATIVE_BUILD)/qrd_node/cases.tsv $(NODE_CHECK_DEF) none flow/node \
+	  $(NEGATIVE_BUILD)/qrd_node/logs $(PNR) flow/checks/floorplan_node.tcl
+
 # four-state reset check
 XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_FILES := $(wildcard tb/models/*.sv) $(wildcard rtl/common/*.sv) rtl/tile/qrd_tile_pkg.sv \

@@ -93,8 +93,8 @@ if {![llength $srams]} {
 }
 
 # spine
-# the bank's rows mark the spine. tiles above it have their pins down (R0),
-# tiles below it have them up (MX).
+# the notch's north face marks the spine. tiles above it have their pins down
+# (R0), tiles below it, under or beside the bank, have them up (MX).
 set bank_bottom [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] yMin}]]
 set bank_top [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] yMax}]]
 set bank_rows [lsort -integer -unique [lmap sram $srams {[$sram getBBox] yMin}]]
@@ -106,14 +106,14 @@ set below {}
 set wrong {}
 foreach tile $tiles {
   set box [$tile getBBox]
-  if {[$box yMin] >= $bank_top} {
+  if {[$box yMin] >= $corner_y} {
     lappend above $tile
     set want R0
-  } elseif {[$box yMax] <= $bank_bottom} {
+  } elseif {[$box yMax] <= $corner_y} {
     lappend below $tile
     set want MX
   } else {
-    lappend wrong "[$tile getName] beside the bank"
+    lappend wrong "[$tile getName] across the spine's edge"
     continue
   }
   if {[$tile getOrient] ne $want} {

@@ -11,7 +11,9 @@ TILE_VIEWS ?= $(BUILD)/qrd_tile/views
 NODE_TILE_LIB = $(TILE_VIEWS)/qrd_tile_ss.lib
 NODE_MACRO_LIBS = $(NODE_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 NODE_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT="$(NODE_VT)" NODE_BUILD=$(NODE_BUILD) NODE_SDC=$(NODE_SDC) TILE_VIEWS=$(TILE_VIEWS)
-NODE_FLOORPLAN_SCRIPTS := $(addprefix flow/node/,floorplan.tcl libs.tcl bank.tcl pins.tcl taps.tcl pdn.tcl) flow/tile/scan_swap.tcl
+NODE_FLOORPLAN ?= flow/node/floorplan.tcl
+NODE_CONFIG ?= signoff/qrd_node.toml
+NODE_FLOORPLAN_SCRIPTS := $(NODE_FLOORPLAN) $(addprefix flow/node/,floorplan_start.tcl floorplan_end.tcl libs.tcl bank.tcl pins.tcl taps.tcl pdn.tcl) flow/tile/scan_swap.tcl
 
 .PHONY: node-synth node-floorplan node-place node-cts node-groute node-route node-gds node-picture node-signoff
 
@@ -31,7 +33,7 @@ $(NODE_BUILD)/synth.v: $(NODE_SOURCES) $(NODE_SDC) tools/synth.tcl $(NODE_TILE_L
 	  $(SYNTH) > $(NODE_BUILD)/synth.log 2>&1
 
 $(NODE_BUILD)/floorplan.odb: $(NODE_BUILD)/synth.v $(NODE_FLOORPLAN_SCRIPTS) $(TILE_VIEWS)/qrd_tile.lef
-	$(NODE_LAYOUT) $(PNR) flow/node/floorplan.tcl > $(NODE_BUILD)/floorplan.log 2>&1
+	$(NODE_LAYOUT) $(PNR) $(NODE_FLOORPLAN) > $(NODE_BUILD)/floorplan.log 2>&1
 
 $(NODE_BUILD)/floorplan.def: $(NODE_BUILD)/floorplan.odb
 	@test -f $@
@@ -100,8 +102,9 @@ doc/images/qrd_node.png: $(NODE_BUILD)/final.def flow/node/picture.tcl
 	  openroad -no_init -exit flow/node/picture.tcl > $(NODE_BUILD)/picture.log 2>&1
 
 # the tile's own run must have passed on the same GDS and RTL
+NODE_SIGNOFF ?= $(BUILD)/signoff-node
 node-signoff: $(NODE_BUILD)/final.gds
-	signoff run signoff/qrd_node.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-node
+	signoff run $(NODE_CONFIG) -j $(SIGNOFF_JOBS) --out $(NODE_SIGNOFF)
 
 $(NODE_BUILD)/%.png: $(NODE_BUILD)/%.def flow/node/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \
@@ -113,15 +116,15 @@ $(NODE_BUILD)/%.png: $(NODE_BUILD)/%.def flow/node/picture.tcl
 # the committed list and the floorplan's straps differ.
 .PHONY: node-bumps bumps-check-node bumps-check-node-negative
 node-bumps: $(NODE_BUILD)/floorplan.def
-	$(PYTHON) flow/node/bumps.py $< signoff/qrd_node.toml
+	$(PYTHON) flow/node/bumps.py $< $(NODE_CONFIG)
 
 bumps-check-node: $(NODE_BUILD)/floorplan.def
-	$(PYTHON) flow/node/bumps.py $< signoff/qrd_node.toml --check
+	$(PYTHON) flow/node/bumps.py $< $(NODE_CONFIG) --check
 
 # one feed point moved by a track must be caught
 bumps-check-node-negative: $(NODE_BUILD)/floorplan.def
 	@mkdir -p $(BUILD)/checks/bumps
-	@sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.000, /' signoff/qrd_node.toml > $(BUILD)/checks/bumps/moved.toml
-	@test $$(diff signoff/qrd_node.toml $(BUILD)/checks/bumps/moved.toml | grep -c '^<') -eq 1
+	@sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.000, /' $(NODE_CONFIG) > $(BUILD)/checks/bumps/moved.toml
+	@test $$(diff $(NODE_CONFIG) $(BUILD)/checks/bumps/moved.toml | grep -c '^<') -eq 1
 	@if $(PYTHON) flow/node/bumps.py $< $(BUILD)/checks/bumps/moved.toml --check; then \
 	  echo "bumps: the moved source is not caught"; exit 1; else echo "bumps: the moved source is caught"; fi

@@ -275,13 +275,20 @@ proc scan_body {units start} {
 
 # top chains
 # the top's other core flops are cut by x into equal strips, one a chain, the
-# unit at each boundary split so that the strips differ by one flop at most
+# unit at each boundary split so that the strips differ by one flop at most.
+# with a tile on every core chain, the strips go to the tile chains, each
+# ahead of its tile.
+set strip_chains $top_chains
+set shared_strips [expr {![llength $top_chains]}]
+if {$shared_strips} {
+  set strip_chains [dict keys $chain_tile]
+}
 set units [lsort -real -index 0 [scan_units $core_flops]]
 set flop_total 0
 foreach unit $units {
   incr flop_total [llength [lindex $unit 2]]
 }
-set strip_count [llength $top_chains]
+set strip_count [llength $strip_chains]
 set strips {}
 set strip {}
 set room [expr {$flop_total / $strip_count + (0 < $flop_total % $strip_count)}]
@@ -314,16 +321,23 @@ lappend strips $strip
 if {[llength $strips] != $strip_count} {
   error "scan stitch: [llength $strips] strips for $strip_count top chains"
 }
-set top_chains [lsort -command {apply {{a b} {
+set strip_chains [lsort -command {apply {{a b} {
   expr {[lindex $::pin_mid($a) 0] < [lindex $::pin_mid($b) 0] ? -1 : 1}
-}}} $top_chains]
-foreach k $top_chains strip $strips {
-  set order($k) [concat [list $head($k)] [scan_body $strip $place($head($k))] [list $tail($k)]]
+}}} $strip_chains]
+foreach k $strip_chains strip $strips {
+  set body($k) [scan_body $strip $place($head($k))]
+}
+foreach k $top_chains {
+  set order($k) [concat [list $head($k)] $body($k) [list $tail($k)]]
 }
 
 # tile chains pass through the tile's four chains in turn
 dict for {k tile} $chain_tile {
-  set order($k) [list $head($k) [list tile $tile] $tail($k)]
+  if {$shared_strips} {
+    set order($k) [concat [list $head($k)] $body($k) [list [list tile $tile] $tail($k)]]
+  } else {
+    set order($k) [list $head($k) [list tile $tile] $tail($k)]
+  }
 }
 
 # fabric chain
