@@ -21,23 +21,25 @@ export FLOW_HOME
 -include flow/flat/flat.mk
 -include flow/ci.mk
 -include eco/counter_clear/eco.mk
+-include flow/node16/node16.mk
 
 SIGNOFF_JOBS ?= 4
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: all model ci ci-model ci-function ci-function-tile ci-function-node ci-function-eco1 ci-tile ci-node ci-eco1 \
-  signoff signoff-tile signoff-node signoff-eco1 release release-tile release-node release-eco1 views clean
+.PHONY: all model ci ci-model ci-function ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-tile \
+  ci-node ci-node16 ci-eco1 signoff signoff-tile signoff-node signoff-eco1 signoff-node16 release release-tile release-node \
+  release-eco1 release-node16 views clean
 
-all: model tile-route node-route eco1-route
+all: model tile-route node-route eco1-route node16-route
 
 model: model-test model-vectors-check schedule-model
 
 # the test command of the repository: the function runs and the tile's flow
-# go side by side, the node's flow follows the tile's views, and the ECO
-# follows the node's layout
+# go side by side, the two nodes' flows follow the tile's views side by side,
+# and the ECO follows the ten-tile node's layout
 ci: ci-model
-	$(MAKE) -j 4 ci-function-tile ci-function-node ci-function-eco1 ci-tile
-	$(MAKE) ci-node
+	$(MAKE) -j 5 ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-tile
+	$(MAKE) -j 2 ci-node ci-node16
 	$(MAKE) ci-eco1
 
 ci-model: model-test model-vectors-check schedule-model pick-model pick-model-negative prove-stage prove-stage-negative
@@ -53,6 +55,11 @@ ci-function-node:
 	mkdir -p $(CI_BUILD)
 	signoff run signoff/qrd_node.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/node-function > $(CI_BUILD)/node-function.log 2>&1 || { tail -30 $(CI_BUILD)/node-function.log; exit 1; }
 	tail -3 $(CI_BUILD)/node-function.log
+
+ci-function-node16: node16-sources
+	mkdir -p $(CI_BUILD)
+	signoff run $(NODE16_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/node16-function > $(CI_BUILD)/node16-function.log 2>&1 || { tail -30 $(CI_BUILD)/node16-function.log; exit 1; }
+	tail -3 $(CI_BUILD)/node16-function.log
 
 ci-function-eco1: eco1-sources
 	mkdir -p $(CI_BUILD)
@@ -70,8 +77,16 @@ ci-node:
 ci-eco1:
 	$(MAKE) -j 1 eco1-edit equiv-eco1
 
-# full sign-off of every level and of the ECO, outside CI
-signoff: signoff-tile signoff-node signoff-eco1
+ci-node16:
+	$(MAKE) -j 1 node16-route node16-early node16-floorplan-check node16-floorplan-check-negative node16-bumps-check \
+	  node16-bumps-check-negative node16-xcheck node16-scan-shift node16-scan-shift-negative node16-flow-gate \
+	  node16-flow-gate-negative node16-flat-timing node16-flat-timing-negative equiv-node16
+
+# full sign-off of every level, the ECO and the derivative, outside CI. the
+# ten-tile node with its ECO and the derivative go side by side after the
+# tile, whose run both need.
+signoff: signoff-tile
+	$(MAKE) -j 2 signoff-eco1 signoff-node16
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
@@ -82,8 +97,12 @@ signoff-node: node-signoff floorplan-check-node bumps-check-node xcheck-node sca
 signoff-eco1: signoff-node
 	$(MAKE) eco1-signoff eco1-checks equiv-eco1
 
+signoff-node16: node16-sources
+	$(MAKE) node16-gds
+	$(MAKE) node16-signoff node16-checks equiv-node16
+
 # the release bars on the layouts that make signoff builds
-release: release-tile release-node release-eco1
+release: release-tile release-node release-eco1 release-node16
 
 release-tile: $(TILE_BUILD)/final.gds $(TILE_VIEW_FILES)
 	signoff run signoff/qrd_tile.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-tile
@@ -94,11 +113,15 @@ release-node: $(NODE_BUILD)/final.gds
 release-eco1: $(ECO1_BUILD)/final.gds
 	signoff run signoff/qrd_node_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-eco1
 
-# hand-off views of the current release, from the ECO's layout
-views: eco1-views
+release-node16: node16-sources
+	signoff run $(NODE16_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node16
+
+# hand-off views of release 1.1, from the ECO's layout, and of the derivative
+views: eco1-views node16-views
 
 clean:
 	rm -rf $(BUILD)/*
 
-node-early: $(BUILD)/qrd_node/placed.def
-	signoff run -j $(SIGNOFF_JOBS) signoff/qrd_node.toml --early $< --out $(BUILD)/signoff-early-node
+NODE_EARLY ?= $(BUILD)/signoff-early-node
+node-early: $(NODE_BUILD)/placed.def
+	signoff run -j $(SIGNOFF_JOBS) $(NODE_CONFIG) --early $< --out $(NODE_EARLY)

@@ -1,0 +1,97 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. node]]
+source $flow_dir/floorplan_start.tcl
+
+# regions
+# twelve tiles stand above the spine in two rows of six columns, each column
+# the pair of one channel. the southeast quarter keeps the bank of three rows
+# at the notch's inner corner with one pair of tiles under it, as at ten
+# tiles, and takes the last pair in a column east of the bank, under the
+# spine, like a northern column mirrored.
+set tile_count [llength $tiles]
+if {$tile_count != 16} {
+  error "the derivative's floorplan takes 16 tiles, the netlist has $tile_count"
+}
+set north_count 12
+set north_columns 6
+set under_bank 2
+set east_column 2
+set north_width [expr {$north_columns * $tile_width + ($north_columns - 1) * $channel}]
+set south_width [expr {$bank_min_width + $channel + $tile_width}]
+set half_width [snap [expr {max($north_width / 2.0, $south_width) + 2 * $margin}] $grid_x]
+set half_height [snap [expr {max($tile_height + $channel + $bank_height, \
+  2 * $margin + $spine_height + 2 * $tile_height + $channel + $north_strip)}] $grid_y]
+puts "tiles: $north_count above the spine in two rows, $under_bank under the bank, $east_column east of it"
+
+# outline
+set width [expr {2 * $half_width}]
+set height [expr {2 * $half_height}]
+
+set die [list $half_width 0 $width 0 $width $height 0 $height 0 $half_height $half_width $half_height]
+set core [list [expr {$half_width + $margin}] $margin [expr {$width - $margin}] $margin \
+  [expr {$width - $margin}] [expr {$height - $margin}] $margin [expr {$height - $margin}] \
+  $margin [expr {$half_height + $margin}] [expr {$half_width + $margin}] [expr {$half_height + $margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+set spine_bottom [expr {$half_height + $margin}]
+set north_bottom [expr {floor(($height - $margin - $north_strip - 2 * $tile_height - $channel) / $grid_y) * $grid_y}]
+set spine_top $north_bottom
+puts [format "outline: %.3f x %.3f um (%.0f um2), spine from %.2f to %.2f um" $width $height \
+  [expr {$width * $height}] $spine_bottom $spine_top]
+
+# tiles above the spine, pins down
+set spare [expr {$width - 2 * $margin - $north_columns * $tile_width}]
+set gap [expr {min($channel_limit, ($spare - 2 * $grid_x) / max(1, $north_columns - 1))}]
+set north_left [expr {($width - $north_columns * $tile_width - ($north_columns - 1) * $gap) / 2}]
+for {set index 0} {$index < $north_count} {incr index} {
+  set column [expr {$index / 2}]
+  set row [expr {$index % 2}]
+  set x [expr {round(($north_left + $column * ($tile_width + $gap)) / $grid_x) * $grid_x}]
+  set y [expr {$north_bottom + $row * round(($tile_height + $channel) / $grid_y) * $grid_y}]
+  place_macro -macro_name [[lindex $tiles $index] getName] -location [list $x $y] -orientation R0
+}
+
+# bank
+# the bank keeps the width that leaves a plain channel and the east column
+# beside it
+set south_y [snap $margin $grid_y]
+set bank_left [snap [expr {$half_width + $margin}] $grid_x]
+set bank_bottom [expr {floor(($south_y + $tile_height + $channel) / $grid_y) * $grid_y}]
+set bank_room [expr {$width - $margin - $tile_width - $channel - $bank_left}]
+set bank_places [bank_layout $bank_room]
+foreach entry $bank_places {
+  lassign $entry sram x row side
+  set y [expr {$bank_bottom + $row * $bank_row_pitch}]
+  set orient [expr {$side eq "west" ? "MY" : "R0"}]
+  place_macro -macro_name [$sram getName] -location [list [expr {$bank_left + $x}] $y] -orientation $orient
+}
+set bank_top [expr {$bank_bottom + $bank_height}]
+if {$bank_top > $spine_bottom + 1e-6} {
+  error "the bank reaches $bank_top um, above the spine at $spine_bottom um"
+}
+puts [format "bank: %.2f x %.2f um from (%.2f, %.2f)" $bank_width $bank_height $bank_left $bank_bottom]
+
+# east column, pins up toward the spine, the nearer tile level with the top
+# of the bank
+set east_x [snap [expr {$bank_left + $bank_width + $channel}] $grid_x]
+if {$east_x + $tile_width > $width - $margin + 1e-6} {
+  error "the east column reaches [expr {$east_x + $tile_width}] um, past the core at [expr {$width - $margin}] um"
+}
+set east_top_y [expr {floor(($bank_top - $tile_height) / $grid_y) * $grid_y}]
+set east_pitch [expr {round(($tile_height + $channel) / $grid_y) * $grid_y}]
+for {set row 0} {$row < $east_column} {incr row} {
+  set tile [lindex $tiles [expr {$north_count + $under_bank + $row}]]
+  place_macro -macro_name [$tile getName] -location [list $east_x [expr {$east_top_y - $row * $east_pitch}]] -orientation MX
+}
+
+# tiles under the bank, pins up toward it, a plain channel west of the east
+# column
+for {set index 0} {$index < $under_bank} {incr index} {
+  set from_east [expr {$under_bank - 1 - $index}]
+  set x [expr {floor(($east_x - ($from_east + 1) * ($tile_width + $channel)) / $grid_x) * $grid_x}]
+  if {$x < $bank_left - 1e-6} {
+    error "tile [expr {$north_count + $index}] starts at $x um, west of the bank at $bank_left um"
+  }
+  place_macro -macro_name [[lindex $tiles [expr {$north_count + $index}]] getName] -location [list $x $south_y] -orientation MX
+}
+
+source $flow_dir/floorplan_end.tcl
