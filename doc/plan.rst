@@ -392,6 +392,319 @@ M2 rails, and M5 and M6 straps over the SRAMs. It is fed from bumps on a 43.2 um
 static drop is shared as 0.5% in the tile and 2.5% in the node, because the
 drops add. The routed tile draws 20.3 mW at TT (run tile_route_02).
 
+Derivative with sixteen tiles
+-----------------------------
+
+The derivative ``qrd_node16`` serves a 40 MHz carrier. It is the node of
+release 1.1, counter clear included, built from RTL with ``N_TILES`` = 16
+around the hardened tile of release 1.0 (110.592 x 91.53 um, pins on its
+bottom edge) and the same 13 SRAMs (fakeram7_64x256, 33.25 x 46.8 um). Ports,
+clocks, modes and budgets are those of the ten-tile node. The tile count
+reaches the RTL as its default through a patch that is applied, after the
+counter clear patch, to a copy of the RTL in ``build/qrd_node16``, so the
+committed sources keep ten tiles and the bench overrides nothing. The
+derivative has its own sign-off configuration (``signoff/qrd_node16.toml``),
+design file (``designs/qrd_node16.json``) and make targets (``node16-*``).
+These run the node's stage scripts with the derivative's build folder,
+sources, configuration and floorplan script (``flow/node16/floorplan.tcl``).
+
+Tile count and goals
+~~~~~~~~~~~~~~~~~~~~
+
+A tile takes 600 cycles a subcarrier (see Tile schedule), and the 40 MHz
+carrier needs one subcarrier every 37.5 cycles, so the node needs
+600 / 37.5 = 16 tiles, the top of the range in section Sizing. The goals are
+at most 37.5 cycles a subcarrier on the node bench
+(``bench_cycles_per_subcarrier``) and a bounding box of at most 378,000 um2
+(``die_area_um2``). The outline goal follows the rule of the ten-tile node's
+260,000 um2 (see Outline goals):
+
+===================================================  ===========
+item                                                 um2
+===================================================  ===========
+sixteen tiles at 68% (16 x 10,130)                   162,080
+the node's own cells at 68% (1.25 x 13,550)          16,900
+13 SRAMs                                             20,230
+12 um channels around tiles and macros               56,000
+sum, three quarters of the box                       255,210
+box (255,210 / 0.75)                                 340,300
+goal, with 11% for packing rectangles into the L     378,000
+===================================================  ===========
+
+The node's own cells get a quarter more than at ten tiles for the wider
+scatter and gather. A 12 um channel shared by neighbours adds 6 um on every
+side of a tile, (110.6 + 12) x (91.5 + 12) - 10,120 = 2,570 um2, so the
+channels grow from the ten-tile node's 40,450 um2 by 6 x 2,570 to about
+56,000 um2. The box with packing is 340,300 x 1.11 = 377,700 um2, rounded to
+378,000. A trial synthesis of the patched RTL gives 34,838 cells and 11,941
+flops, 1.10 and 1.12 times the 31,805 cells and 10,661 flops of the ten-tile
+node (run node_route_03), which is inside the quarter allowed.
+
+Arrangements
+~~~~~~~~~~~~
+
+The rules of the ten-tile floorplan stand: the spine along the bottom of the
+north half, the bank at the notch's inner corner, tile pins facing the spine,
+M7 upright over the tiles, plain channels of at most 12 um, four scatter and
+four gather stages, the pin edges of section Pins, and the notch a quarter of
+the box. With the released tile (110.6 x 91.5 um) and bank (234.1 x 141.8 um
+and a 13.7 um strip above it), two arrangements of sixteen tiles fit the
+goal:
+
+==============================  ===========================  ===========================
+figure                          A                            B
+==============================  ===========================  ===========================
+north half                      two rows of six tiles        three rows of four tiles
+southeast quarter               bank at the inner corner,    bank at the inner corner,
+                                two tiles under it and a     two rows of two tiles
+                                column of two east of it     under it
+box                             722.3 x 514.1 um             about 481 x 717 um
+die area                        371,300 um2, 1.8% under      about 345,000 um2, 8.7%
+                                the goal                     under the goal
+spine to farthest tile row      about 130 um, as at ten      about 230 um
+                                tiles
+M7 over a lower tile            432 wires (40%)              864 wires (79%), for two
+                                                             upper tiles
+columns and channel groups      each column is the pair of   columns of three split the
+                                one group                    pairs
+==============================  ===========================  ===========================
+
+The percentages under the goal are (378,000 - 371,300) / 378,000 and
+(378,000 - 345,000) / 378,000, and those of M7 count about 1,090 tracks
+between straps across a tile's width. A keeps the height of the ten-tile node,
+its spine of 45.4 um and every hop between a tile row and the spine. Its cost
+is the spine west of the inner corner, which carries the gather of three tile
+columns. In B the top row lies two tiles from the spine. At ten tiles a 130 um
+hop missed setup by 29.9 ps once (run node_route_04a), when repair buffers
+were legalized into the gaps between tiles, and B nearly doubles that hop. The
+RTL has one channel register for each pair of tiles ((``N_TILES`` + 1) / 2 = 8
+groups) and merges four channels in each of its two spine merges, which B's
+columns of three do not follow. A is chosen. B is the fall-back if the spine
+west of the inner corner overflows at global route.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script computes every position from the macro sizes and the
+tile count, on the grid of the ten-tile node (0.432 um in x, 2.16 um in y and
+a margin of 2.16 um). The outline is 722.304 x 514.080 um (371,322 um2), and
+the notch is its southwest quarter (361.152 x 257.040 um).
+
+=================================  ============================  ==============
+region                             contents                      size (um)
+=================================  ============================  ==============
+spine, y 259.20 to 304.56 um       full width, chain-in block    718.0 x 45.4
+                                   at the west end, channel
+                                   registers of the six
+                                   northern pairs, spine
+                                   merges, gather output buffer
+                                   and chain-out block at the
+                                   east end
+north half above the spine         tiles 0 to 11 (R0) in two     718.0 x 193.1
+                                   rows of six at y 304.56 and
+                                   406.08 um, column = index /
+                                   2, so that the columns are
+                                   groups 0 to 5 from west to
+                                   east
+north strip                        control and status block,     718.0 x 14.3
+                                   ``hclk`` tree, scan ends
+bank, from x 363.31, y 103.68 um   13 SRAMs as at ten tiles      234.1 x 141.8
+strip under the spine              over the bank and the east    356.8 x 13.7
+                                   column, widening of the
+                                   spine, channel register of
+                                   group 7
+under the bank, from y 2.16 um     tiles 12 and 13 (group 6,     231.2 x 91.5
+                                   MX), their channel register
+                                   in the channel above them
+east column                        10 um east of the bank,       110.6 x 193.1
+                                   tiles 14 and 15 (group 7,
+                                   MX), y 51.84 to 143.37 and
+                                   153.36 to 244.89 um
+under the east column              free                          110.6 x 49.7
+=================================  ============================  ==============
+
+The northern columns stand (717.98 - 6 x 110.59 - 2 x 0.432) / 5 = 10.7 um
+apart and the two rows 10 um apart. Tiles 12 and 13 stand 10 um apart, with
+their east edge 10 um west of the east column, and the bank keeps 10 um from
+every tile under it and beside it. Every channel is therefore at or under
+the specification's 12 um. The gaps between northern tiles are blocked to
+cells and the channel between the rows is soft, as at ten tiles. The east
+column is a northern column mirrored. Its upper tile's pins face the strip
+that holds its channel register, and the lower tile's wires cross the upper
+tile on M7. The upper tile's top (244.89 um) is about level with the bank's
+(245.52 um).
+
+=====================================  ===========  ============
+item                                   um2          share of L
+=====================================  ===========  ============
+sixteen tiles                          161,960      58.2%
+13 SRAMs                               20,230       7.3%
+spine, strip under it, north strip     47,720       17.1%
+bank slots and free bank places        12,980       4.7%
+free band under the east column        5,490        2.0%
+channels and margins                   30,110       10.8%
+L (three quarters of the box)          278,490      100%
+=====================================  ===========  ============
+
+Scaled by the trial synthesis (34,838 against 31,805 cells), the node's own
+cells come to about 8,545 x 1.10 = 9,400 um2 against the 8,544.9 um2 of run
+node_route_04, an estimate that takes about a sixth of the spine, the strips
+and the bank's slots (60,700 um2).
+
+Latency-stage reach
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the longest distance of each stage and its setup slack at SS.
+The ten-tile slacks are flat timing on the layout of run node_route_04, and
+release 1.1's layout (run eco_01) keeps the same tightest stage. The
+sixteen-tile slacks are estimates. They assume that a stage keeps its logic
+and pays about 0.5 ps for each um of buffered wire it gains, the cost read
+from scatter 2 and 3 at ten tiles, (172.4 - 134.6) / (330 - 260) = 0.54 ps/um.
+
+=======================================  =============  ========  =============  ==========
+stage                                    ten tiles      slack at  sixteen        slack,
+                                                        ten (ps)  tiles          estimate
+=======================================  =============  ========  =============  ==========
+scatter 1 SRAM to column register        150 um         +182.3    150 um         +182
+scatter 2 column register to bank merge  260 um         +172.4    260 um         +172
+scatter 3 bank merge to channel          330 um         +134.6    480 um         +60
+scatter 4 channel to upper tile's pins   130 um         +142.4    130 um         +142
+gather 1 tile output to channel merge    about 100 um   +126.8    about 100 um   +127
+gather 2 channel merge to spine merge    180 um         +149.7    190 um         +145
+gather 3 spine merge to east-end merge   240 um         +234.3    460 um         +124
+gather 4 east-end merge to chain out     50 um          +384.7    50 um          +385
+=======================================  =============  ========  =============  ==========
+
+Scatter 1 and 2 stay inside the same bank, and gather 1 and 4 keep their
+places. Scatter 4 keeps 130 um in the north and takes about 105 um in the east
+column. Scatter 3 runs from the bank merge at the top of the bank (about
+x 483, y 225 um) to the channel register of column 0 (about x 57, y 282 um),
+426 + 57 = 483 um, and the 150 um it gains over ten tiles cost about
+150 x 0.5 = 75 ps. Spine merge 0 takes the channels of columns 0 to 3
+(x 57 to 420 um) and stands at their middle, so gather 2 spans about 190 um,
+and gather 3 runs from there (about x 240 um) to the east-end merge (about
+x 700 um), 460 um, at a cost of 110 ps. Scatter 3 is the tightest stage and
+would keep about +15 ps if the wire cost 0.8 ps/um.
+
+The chain-in write path runs from the port registers at the west edge (about
+x 5, y 282 um) to the farthest R/z SRAM pin in the bank, about 710 um against
+about 590 um at ten tiles. The write data passes the chain-in block's
+beat-packing registers, which placement can put anywhere between the two
+ends. If the whole 120 um of growth falls into one cycle, it costs about
+60 ps at 0.5 ps/um. No RTL change is available to the derivative, so the path
+is timed at the first placement.
+
+Wires against tracks in the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine west of the inner corner is the tightest crossing. It is 45.36 um
+high, with 945 tracks on M4 (0.048 um pitch) and 709 on M6 (0.064 um), 1,654
+in all, since M2 stays with the cells, M7 runs upright and M8 and M9 carry the
+supply. Its wires are those of the ten-tile node plus the gather of the third
+western column:
+
+==========================================  ============  ============
+wires just west of the inner corner         ten tiles     sixteen
+                                                          tiles
+==========================================  ============  ============
+chain-in beat bus or write bus              142 to 267    142 to 267
+estimator from the north face               up to 267     up to 267
+scatter bus to the western channels         276           276
+gather into spine merge 0                   284 (two      426 (three
+                                            channels)     channels)
+control and status                          rest          rest
+total                                       960 to 1,200  1,100 to
+                                                          1,340
+share of the tracks                         58 to 73%     67 to 81%
+==========================================  ============  ============
+
+The sixteen-tile totals are 960 + 142 = 1,102 and 1,200 + 142 = 1,342, over
+1,654 tracks. If spine merge 0 sits west of the cut, channel 3's bus and the
+merge's output cross it instead (284). At ten tiles the global route had 81
+gcell edges over adjusted capacity, all with free tracks, and 59 of the 75 in
+the congestion report lay within 60 um of the inner corner (run
+node_route_04). The derivative's load is judged from the overflow map at
+global route. The other crossings carry per tile what they carry at ten
+tiles: 432 wires over each lower tile of a column, and about 430 across the
+bank for the pair under it (scatter 276, gather of group 6 142).
+
+Scan, power and clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps 17 scan chains. Each of the 16 ``clk`` chains passes
+through one tile's four chains (8,607 flops) and carries a sixteenth of the
+node's own ``clk`` flops, about (11,941 - 192) / 16 = 730, so a chain holds
+about 9,340 flops and a full load takes about 93 us at 10 ns. The ``hclk``
+chain carries the fabric side's flops, 192 in run eco_01. At ten tiles, ten
+chains pass through the tiles and six carry the node's own flops alone. The
+chain pins stay spread along the north edge, and a lockup latch stands
+wherever a chain changes clock branch or enters or leaves a tile.
+
+The bump grid keeps its pitch: 16 um pads on a 43.2 um grid for each rail,
+VSS offset by 16.2 um across and 21.6 um up, each bump feeding the M9 straps
+under its pad every 2 um. A tile draws 20.3 mW alone at TT (run
+tile_route_02) and about (293.2 - 39) / 10 = 25 mW in the node's workload
+(run node_route_04, with the SRAMs at 3 mW each, an estimate on the
+typical-only model).
+
+=================================  ====================  ====================
+power at TT                        ten tiles (run        sixteen tiles
+                                   node_route_04)        (estimate)
+=================================  ====================  ====================
+tiles and SRAMs                    293.2 mW              16 x 20 to 25 + 39 =
+                                                         359 to 439 mW
+node's own logic                   23.8 mW               about 30 mW
+                                                         (1.25 x 23.8)
+total                              317.0 mW              390 to 470 mW
+L                                  185,550 um2           278,490 um2
+density                            1.71 W/mm2            1.40 to 1.69 W/mm2
+bumps a rail (L / 43.2^2)          about 99              about 149
+power a bump                       3.2 mW                2.6 to 3.1 mW
+static drop, VDD and VSS           1.33%, 1.64%          near the ten-tile
+                                                         node's
+=================================  ====================  ====================
+
+The density and the load of each bump stay at or under the ten-tile node's,
+so the drop is expected near its 1.33% and 1.64%, against the node's limit of
+2.5% and the tile's own 0.5%. The sign-off measures it with the bumps as
+sources.
+
+The ``clk`` root stays at the pin at the inner corner (about x 361,
+y 257 um). The chain port registers at the west and east edges lie about
+356 um from it in x and 25 um in y, against about 236 um in x at ten tiles.
+The port skew at ten tiles was 28.5 ps against the sign-off's bar of 35.45 ps
+(5% of the period). The port registers of each edge hang on one local branch,
+so the longer reach adds latency to them together and not skew between them.
+The port skew is measured at the first clock tree.
+
+Run time
+~~~~~~~~
+
+``make signoff`` will build the tile, the node of release 1.0, ECO 1 and the
+derivative, with the node levels side by side once the tile is built. The
+longest chain is the tile, the 1.0 node and the ECO, about 99 + 84 = 183
+minutes by the clean-clone runs so far (99 minutes for two levels at
+``SIGNOFF_JOBS=6``, 84 minutes for the ECO's part at four jobs beside other
+runs). The derivative's flow and sign-off are expected to take about 1.3
+times the node's, between its ratio of cells (1.10) and of die area
+(371,322 / 247,400 = 1.50), and run beside that chain. With the three sharing
+the machine, ``make signoff`` is expected to take under about four hours.
+
+CI took 31 minutes (run eco_01). It adds the derivative's function sign-off
+with mutants (about 28 minutes, beside the others), its flow through detailed
+routing beside the ten-tile node's with the threads split, early sign-off,
+the negatives of its own checks and equivalence, for about 50 minutes in all.
+Both times are estimates until measured.
+
+Acceptance
+~~~~~~~~~~
+
+The arrangement is confirmed at placement and global route of the derivative
+by the overflow map (the spine west of the inner corner above all), flat
+timing of the latency stages at SS and FF, the setup slack of the chain-in
+write path, the port skew at the chain ports and the picture of the placed
+layout. B is built only if the spine west of the inner corner overflows.
+
 ECO stage
 ---------
 
