@@ -131,11 +131,16 @@ Alignment of the two streams
 The node holds a window of 64 subcarriers. The slot of a subcarrier is its
 index mod 64. A slot is free, or holds one index with an R/z-complete flag and
 an antenna mask. A beat or row is accepted when its slot is free or holds the
-same index, and its stream stalls otherwise (ready low) until the slot is
-freed. No order of indices is required, so restarting the index at every OFDM
-symbol and wrapping from 2,047 to 0 are ordinary traffic. Both streams must
-carry the same sequence of indices; then neither can wait for the other in a
-cycle, and the table cannot deadlock.
+same index, and waits otherwise until the slot is freed. On chain in only
+beat 0 of a subcarrier waits, since beats 1 to 9 go to the slot of beat 0.
+Each input holds up to three beats or rows in its port registers, and its
+ready is registered and falls only when they could otherwise overflow, so a
+source may send up to two beats or rows after the one that waits before ready
+falls. They are held in the port registers, not dropped, and are accepted in
+order once the slot is freed. No order of indices is required, so restarting
+the index at every OFDM symbol and wrapping from 2,047 to 0 are ordinary
+traffic. Both streams must carry the same sequence of indices; then neither
+can wait for the other in a cycle, and the table cannot deadlock.
 
 A slot is complete when its R/z is complete and all eight antenna bits are
 set (in head mode, when all eight antenna bits are set). Complete slots are
@@ -183,9 +188,10 @@ streams restart at different indices, which would later stall both forever.
 Software stops and drains both sources, writes START, then restarts both at
 the same subcarrier.
 
-A flush frees every slot and stops the node. Subcarriers already dispatched
-to tiles complete and leave on chain out. START and FLUSH written together
-act as a flush followed by a start.
+A flush frees every slot, drops the beats and rows held in the port
+registers and stops the node. Subcarriers already dispatched to tiles
+complete and leave on chain out. START and FLUSH written together act as a
+flush followed by a start.
 
 Head mode
 ---------
@@ -214,8 +220,9 @@ address  name           access  reset      fields
 0x010    STATUS         RO      see below  [0] RUNNING, [1] CONFIG_VALID,
                                            [2] CHAIN_BLOCKED, [3] EST_BLOCKED,
                                            [4] CORE_RESET, [5] PENDING
-0x014    SAT_COUNT      RO      0          subcarriers sent with a saturating
-                                           rounding
+0x014    SAT_COUNT      RO      0          subcarriers with a saturating
+                                           rounding, counted when they leave
+                                           their tile (see below)
 0x018    FORMAT_ERRORS  RO      0          chain in beat count errors
 0x01C    DUP_ROWS       RO      0          duplicate antenna rows
 0x020    OUT_COUNT      RO      0          subcarriers sent on chain out
@@ -229,6 +236,15 @@ reset they read their reset values until the first snapshot arrives, at most
 reset, so it too is at most 64 clk cycles old. CORE_RESET is
 high while the core is in reset as seen from hclk, and PENDING while a
 configuration or command transfer to the core has not been acknowledged.
+
+SAT_COUNT counts a subcarrier when its result leaves its tile, not when chain
+out sends it. The count rises four clk edges after the edge that takes beat 9
+with ``sat_event`` from the tile, one edge after that beat enters the output
+buffer in front of chain out. While ``chain_out_ready`` is low, the output
+buffer and the chain out port register can hold beat 9 of up to two results,
+so SAT_COUNT can include up to two subcarriers that chain out has not yet
+sent and OUT_COUNT has not yet counted. A flush does not change this, since
+subcarriers already in the tiles leave and are counted as usual.
 
 A write to CTRL, HEAD_D or CMD starts a transfer of the whole configuration
 (HEAD, d) and the commands to the core. A write during a transfer is merged
@@ -248,10 +264,11 @@ FLUSH changes RUNNING, so every snapshot shows either the state from before
 the transfer, counts included, or the state from after it.
 
 A counter increments a few clk edges after its event is seen at the ports,
-since the event passes the port and pipeline registers first. The edge of
-the clear cannot be seen at the ports either, so an event within a few clk
-cycles of the clear may or may not be counted. Every event whose increment
-falls after the clear is counted.
+since the event passes the port and pipeline registers first. SAT_COUNT's
+event is a result leaving its tile (Register map), which chain out can show
+much later. The edge of the clear cannot be seen at the ports either, so an
+event within a few clk cycles of the clear may or may not be counted. Every
+event whose increment falls after the clear is counted.
 
 CLEAR was added in release 1.1. Release 1.0 ignores CMD bit 2, and the ID
 register does not tell the two apart.
@@ -271,6 +288,12 @@ register does not tell the two apart.
      - all of them act at the same edge. CLEAR touches only the counters, so
        the outcome is that of START and FLUSH alone, with the counters zero.
        Subcarriers that a FLUSH lets complete are counted from zero.
+   * - a saturating result that has left its tile but not chain out at the
+       clear
+     - SAT_COUNT counted it before the clear, so the cleared count does not
+       include it. OUT_COUNT counts it when chain out sends it, so after a
+       clear OUT_COUNT can include up to two saturating subcarriers that
+       SAT_COUNT does not.
    * - CLEAR written while a transfer is pending
      - it is merged into the next transfer and kept until that transfer is
        sent. CLEAR writes that reach one transfer give one clear, and writes
@@ -314,8 +337,11 @@ reset          minimum length                    reason
 A core reset (``rst_n`` alone) clears the table, the tiles and every core
 counter, and drops chain out. While the core is in reset, and after it until
 the core has received the configuration again, ``chain_in_ready`` and
-``est_ready`` are low. The fabric side sends the configuration again as soon
-as it sees the core leave reset, and the node is then stopped until START.
+``est_ready`` are low. The reset reaches the inputs through the synchronizer
+and the reset distribution, so ready goes low at the fifth clk edge after
+``rst_n`` falls, and beats and rows taken until then are dropped with the
+table. The fabric side sends the configuration again as soon as it sees the
+core leave reset, and the node is then stopped until START.
 
 A fabric reset (``hresetn`` alone) returns every register to its reset value
 and ends any transfer in flight. The core side clears its end of the
