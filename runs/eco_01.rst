@@ -83,8 +83,7 @@ mutants caught                        28/30, 18/20          28/30, 18/20
 ====================================  ====================  ====================
 
 The worst setup paths without a latch borrowing are read from the
-sign-off's slack table; the 1.0 run's table gives +20.8 ps where its record
-gives +21.2 ps. The counters' next values lose 27 ps of setup slack to the
+sign-off's slack table, +20.8 ps in the 1.0 run's. The counters' next values lose 27 ps of setup slack to the
 AND2 and its wire, and keep 89.7 ps at SS. The frozen table's figures are
 ``cells_added=145 cells_removed=0 cells_resized=0 cells_moved=0
 nets_rerouted=292``, against the goals of 290, 0 and 600 that were set from

@@ -130,8 +130,9 @@ TNS, setup and hold (ps)                   0              0              0
 =========================================  =============  =============  =============
 
 In shift mode setup is +4,542 ps or more and hold equals func mode's. The
-worst setup path that borrows nothing is +21.2 ps at SS, from
-``chain_out_ready`` to ``u_gather.delivered``. Power is 317.0 mW at TT (293.2
+worst setup path that borrows nothing is +20.8 ps at SS in the sign-off's
+slack table (timing/func/SS/sta.tsv), from ``chain_out_ready`` to
+``u_gather.delivered``. Power is 317.0 mW at TT (293.2
 mW in the tiles and SRAMs, an estimate for the SRAMs), the static drop 1.33%
 on VDD and 1.64% on VSS, the clock skew 67.3 ps, the port skew 28.5 ps and
 the clock slew 25.0 ps. Mutants 28 of 30 and 18 of 20, coverage 100% of

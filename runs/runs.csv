@@ -44,7 +44,7 @@ node_route_04,node,place,0.0,0,11.3,,,,130513,dbf6b88,gaps between northern tile
 node_route_04,node,groute,0.0,0,8.8,81,,,,dbf6b88,81 gcell edges over the adjusted capacity with free tracks; 59 of the 75 in the congestion report within 60 um of the inner corner
 node_route_04,node,route,0.0,0,1.0,,0,53896,8544.9,dbf6b88,routed stage one corner a session on OpenROAD extraction without margins; 10 hold buffers; no router marker; setup 0.0 is a lockup latch borrowing
 node_route_04,node,signoff,0.0,0,0.9,,0,53896,8544.9,dbf6b88,partial sign-off (all but function and decks) passes; power 317.0 mW at TT; IR drop 1.33% VDD and 1.64% VSS; die 247400 um2 against 260000
-node_route_04,node,signoff,0.0,0,0.9,,0,53896,8544.9,2467a30,make signoff on a clean clone: SIGNOFF PASS at both levels (tile 27 checks with lock not compared, node 30) and every own check passing in 99 min; worst setup without a latch borrowing +21.2 ps at SS
+node_route_04,node,signoff,0.0,0,0.9,,0,53896,8544.9,2467a30,make signoff on a clean clone: SIGNOFF PASS at both levels (tile 27 checks with lock not compared, node 30) and every own check passing in 99 min; worst setup without a latch borrowing +20.8 ps at SS in the slack table
 release_1_0,tile,release,24.7,0,9.6,0,0,46888,7387.8,2467a30,signoff run --release on the clean clone's tile: SIGNOFF PASS with 28 checks including lock
 release_1_0,node,release,0.0,0,0.9,,0,53896,8544.9,2467a30,make release-node on the clean clone: SIGNOFF PASS with 30 checks including lock; a first run beside three others was killed out of memory and gave no verdict
 eco_01,node,route,0.0,0,1.0,,0,54041,8558.3,c62bfac,ECO 1 (counter clear) on the final 1.0 layout: 145 cells added and 292 nets routed again in 5 s; hold repair at FF and SS and swaps at SS found nothing to do; setup 0.0 is a lockup latch borrowing
