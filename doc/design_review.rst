@@ -10,7 +10,11 @@ requirements alone, before it was built. The layout figures that cover them
 are from run node_route_04. Rows R22 to R26 come from a review of the
 counter clear command of release 1.1 against the requirements, the interface
 specification and the proposed RTL change, before the patch was laid out.
-The reviewer ran small simulations of the two changed modules.
+The reviewer ran small simulations of the two changed modules. Rows R27 to
+R32 come from a review of the sixteen-tile derivative's plan against the
+requirements alone, before its layout, and rows D1 to D3 from the review of
+the derivative's architecture. The layout figures that cover them are from
+run node16_route_01.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +256,81 @@ The reviewer ran small simulations of the two changed modules.
        tell the releases apart; no register was added.
      - node bench, run ``test=clear``: core reset in each cycle of a transfer
        that carries CLEAR
+   * - R27
+     - The chain-in write path grows by the notch's 120 um to about 710 um,
+       and by the wire cost of the other stages a cycle of that length
+       misses by 55 to 71 ps. The plan gave no slack for it at ten tiles and
+       no remedy, and the RTL cannot change.
+     - high
+     - The path is timed at the first placement. The ten-tile slack is
+       +103.6 ps from the packing registers to the SRAMs. Placement pulled
+       the chain-in port registers 270 um toward the bank, so the port nets
+       weigh eight times the others in the derivative's placement, which
+       holds them at the west edge and leaves the packing registers between.
+     - placement and global route of run node16_route_01 (both met, the
+       packing registers' paths included); sign-off slack at SS and FF
+   * - R28
+     - Control paths that cross the die in one cycle were missing from the
+       stage table: a tile's grant from the gather (767 um to the far
+       corner, against 526 at ten tiles), ``in_ready`` to its channel, and the
+       reset distribution from the inner corner.
+     - medium
+     - Their ten-tile slacks at SS are in the plan (grant +163.2 ps, ready
+       +180.1 ps, reset +191.3 ps). The grant registers' nets weigh eight
+       times the others in placement, so each grant stands toward its tile.
+     - global route of run node16_route_01 (met); sign-off slack at SS and
+       FF; flat timing across the tile pins
+   * - R29
+     - Arrangement B cannot be built without changing the RTL's pairs of
+       tiles, so A had no fall-back, and the wire count at the inner corner
+       assumed a place of spine merge 0 that the stage table contradicts.
+     - medium
+     - B is kept only as a plan that needs an RTL change. A's remedies are
+       in placement. The corner is judged from the overflow map.
+     - global route of run node16_route_01: 9 gcell edges over the adjusted
+       capacity, none short of tracks
+   * - R30
+     - The band under the east column, the channel inside it and the gap
+       west of it were open to cells, where repair buffers once cost a
+       130 um hop 172 ps (run node_route_04a).
+     - medium
+     - The band and the foot of the gap are blocked to cells and their rows
+       removed; the column's channel and the rest of the gap are soft.
+     - floorplan check on the derivative's layout; flat timing of tiles 14
+       and 15
+   * - R31
+     - At the top of the power range the node's own logic runs 1.6 times as
+       often as at ten tiles, up to 42 mW, so density and load per bump can
+       exceed the ten-tile node's by 1%.
+     - low
+     - The plan gives 390 to 480 mW and drops the claim.
+     - sign-off power and ir of the derivative
+   * - R32
+     - CI was expected at about 50 minutes against the aim of 30, and flat
+       timing holds about 800,000 cells, outside the sizes the run times
+       were scaled from.
+     - low
+     - The plan states the overrun; CI's time and the flat run's time are
+       measured and recorded.
+     - CI run of the landing; flat timing run of node16_route_01
+   * - D1
+     - The derivative's first floorplan held twelve tiles; ten and six, or
+       eleven and five, give boxes of 519,000 to 554,000 um2 against the goal
+       of 378,000.
+     - medium
+     - Arrangements A and B, weighed in the plan; A is built.
+     - goal ``die_area_um2`` and the floorplan check (run node16_route_01)
+   * - D2
+     - The bench's eleven runs take longer at sixteen tiles than the design
+       file's 30 s.
+     - low
+     - The run time is set from one measured run at sixteen tiles, and the
+       bench is not shortened.
+     - ``signoff run --only design,bench`` on the derivative's
+       configuration
+   * - D3
+     - CI with a second node layout and a second function sign-off with
+       mutants would take 45 to 55 minutes in series.
+     - low
+     - The two node layouts run side by side with the threads split.
+     - CI run time of the landing

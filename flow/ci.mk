@@ -86,8 +86,8 @@ NODE_EQUIV_LIBS = $(call ci_cell_libs,$(NODE_VT),SS) $(PLATFORM_DIR)/lib/NLDM/fa
   $(CI_TILE_VIEWS)/qrd_tile_ss.lib
 NODE_LAST_NETLIST = $(firstword $(wildcard $(NODE_BUILD)/final.v) $(CI_NODE)/netlist/placed.v)
 
-$(CI_NODE)/synth/synth.v: $(NODE_SOURCES) $(NODE_SDC) tools/synth.tcl $(CI_TILE_VIEWS)/qrd_tile_ss.lib
-	$(call ci_synth_stages,$(CI_NODE),qrd_node,$(NODE_SOURCES),$(NODE_SDC),$(NODE_VT), \
+$(CI_NODE)/synth/synth.v: $(NODE_SOURCES) $(NODE_SYNTH_SDC) tools/synth.tcl $(CI_TILE_VIEWS)/qrd_tile_ss.lib
+	$(call ci_synth_stages,$(CI_NODE),qrd_node,$(NODE_SOURCES),$(NODE_SYNTH_SDC),$(NODE_VT), \
 	  $(CI_TILE_VIEWS)/qrd_tile_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib,$(NODE_PARAMETERS),$(NODE_BUILD)/synth.v)
 
 $(CI_NODE)/netlist/placed.v: $(NODE_BUILD)/placed.def flow/ci/write_netlist.tcl

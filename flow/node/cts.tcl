@@ -29,8 +29,7 @@ foreach inst [$block getInsts] {
 # clk grows from its pin at the inner corner, hclk from the north edge. the
 # tiles are balanced by the insertion delay in their Liberty, and the skew
 # bound keeps the port registers within 30 ps of the mean arrival.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 30
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_skew 30
 estimate_parasitics -placement
 write_db $build/cts_tree.odb
 

@@ -20,6 +20,29 @@ report_tns -digits 1
 # the margin covers the sign-off's own choice of reference register, whose
 # arrivals lie within a fraction of a ps of this one's.
 repair_timing -setup -setup_margin 1 -sequence vt_swap
+
+# lockup latches
+# a lockup latch that enters a tile opens on its branch's falling edge and
+# can miss the tile's scan input by a few ps. repair leaves latches alone,
+# since synthesis bars their flavours, so a latch on a failing path takes
+# the SLVT latch of the same footprint here.
+set swapped 0
+set fast_latch [[ord::get_db] findMaster DLLx1_ASAP7_75t_SL]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "DLLx1_ASAP7_75t_L"} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+  if {$slack < 0} {
+    $inst swapMaster $fast_latch
+    incr swapped
+  }
+}
+puts "lockup latches swapped to SLVT: $swapped"
+if {$swapped} {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

@@ -26,9 +26,10 @@ node-route: $(NODE_BUILD)/final.def
 node-gds: $(NODE_BUILD)/final.gds
 node-picture: $(NODE_BUILD)/floorplan.png $(NODE_BUILD)/placed.png doc/images/qrd_node.png
 
-$(NODE_BUILD)/synth.v: $(NODE_SOURCES) $(NODE_SDC) tools/synth.tcl $(NODE_TILE_LIB)
+NODE_SYNTH_SDC ?= $(NODE_SDC)
+$(NODE_BUILD)/synth.v: $(NODE_SOURCES) $(NODE_SYNTH_SDC) $(NODE_SDC) tools/synth.tcl $(NODE_TILE_LIB)
 	mkdir -p $(NODE_BUILD)
-	SYNTH_TOP=qrd_node SYNTH_SOURCES="$(NODE_SOURCES)" SYNTH_SDC=$(NODE_SDC) SYNTH_NETLIST=$@ \
+	SYNTH_TOP=qrd_node SYNTH_SOURCES="$(NODE_SOURCES)" SYNTH_SDC=$(NODE_SYNTH_SDC) SYNTH_NETLIST=$@ \
 	  SYNTH_VT="$(NODE_VT)" SYNTH_MACRO_LIBS="$(NODE_MACRO_LIBS)" SYNTH_PARAMETERS="$(NODE_PARAMETERS)" \
 	  $(SYNTH) > $(NODE_BUILD)/synth.log 2>&1
 
@@ -42,8 +43,11 @@ $(NODE_BUILD)/placed.def: $(NODE_BUILD)/floorplan.odb flow/node/place.tcl flow/n
 	$(NODE_LAYOUT) $(PNR) flow/node/place.tcl > $(NODE_BUILD)/place.log 2>&1
 
 # clock trees and the stages after them repair hold at the fast corner
+NODE_CTS_ROOT ?= BUFx12_ASAP7_75t_L
+NODE_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
 $(NODE_BUILD)/cts.odb: $(NODE_BUILD)/placed.def flow/node/cts.tcl
-	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" $(PNR) flow/node/cts.tcl > $(NODE_BUILD)/cts.log 2>&1
+	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" CTS_ROOT_BUFFER=$(NODE_CTS_ROOT) CTS_BUFFERS="$(NODE_CTS_BUFFERS)" \
+	  $(PNR) flow/node/cts.tcl > $(NODE_BUILD)/cts.log 2>&1
 
 $(NODE_BUILD)/groute_repaired.odb: $(NODE_BUILD)/cts.odb flow/node/groute.tcl
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" $(PNR) flow/node/groute.tcl > $(NODE_BUILD)/groute.log 2>&1

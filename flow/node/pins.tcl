@@ -61,7 +61,10 @@ set fabric_in [concat {ahb_hsel ahb_hwrite ahb_hready} [bits ahb_htrans*] [bits 
 set fabric_out [concat {ahb_hreadyout ahb_hresp} [bits ahb_hrdata*]]
 set fabric [concat [lreverse $fabric_in] {hresetn hclk scan_en} $fabric_out]
 set fabric_span [expr {[llength $fabric] * 0.96}]
-place_row $fabric M5 y $height -1 [expr {$half_width - $fabric_span / 2}] [expr {$half_width + $fabric_span / 2}]
+if {![info exists fabric_center]} {
+  set fabric_center $half_width
+}
+place_row $fabric M5 y $height -1 [expr {$fabric_center - $fabric_span / 2}] [expr {$fabric_center + $fabric_span / 2}]
 set scan_west {}
 set scan_east {}
 foreach name [bits scan_in*] {
@@ -73,8 +76,8 @@ foreach name [bits scan_in*] {
     lappend scan_west {*}$pair
   }
 }
-place_row $scan_west M5 y $height -1 $margin [expr {$half_width - $fabric_span / 2 - 10}]
-place_row $scan_east M5 y $height -1 [expr {$half_width + $fabric_span / 2 + 10}] [expr {$width - $margin}]
+place_row $scan_west M5 y $height -1 $margin [expr {$fabric_center - $fabric_span / 2 - 10}]
+place_row $scan_east M5 y $height -1 [expr {$fabric_center + $fabric_span / 2 + 10}] [expr {$width - $margin}]
 
 set unplaced {}
 foreach term [$block getBTerms] {

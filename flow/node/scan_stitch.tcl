@@ -275,66 +275,80 @@ proc scan_body {units start} {
 
 # top chains
 # the top's other core flops are cut by x into equal strips, one a chain, the
-# unit at each boundary split so that the strips differ by one flop at most.
-# with a tile on every core chain, the strips go to the tile chains, each
-# ahead of its tile.
-set strip_chains $top_chains
-set shared_strips [expr {![llength $top_chains]}]
-if {$shared_strips} {
-  set strip_chains [dict keys $chain_tile]
-}
-set units [lsort -real -index 0 [scan_units $core_flops]]
-set flop_total 0
-foreach unit $units {
-  incr flop_total [llength [lindex $unit 2]]
-}
-set strip_count [llength $strip_chains]
-set strips {}
-set strip {}
-set room [expr {$flop_total / $strip_count + (0 < $flop_total % $strip_count)}]
-set index 0
-foreach unit $units {
-  lassign $unit x y members
-  set members [lsort -command {apply {{a b} {
-    expr {[lindex $::place($a) 0] < [lindex $::place($b) 0] ? -1 : 1}
-  }}} $members]
-  while {[llength $members]} {
-    if {$room == 0} {
-      lappend strips $strip
-      set strip {}
-      incr index
-      set room [expr {$flop_total / $strip_count + ($index < $flop_total % $strip_count)}]
-    }
-    set part [lrange $members 0 [expr {$room - 1}]]
-    set members [lrange $members [llength $part] end]
-    incr room -[llength $part]
-    set px 0.0
-    set py 0.0
-    foreach name $part {
-      set px [expr {$px + [lindex $place($name) 0]}]
-      set py [expr {$py + [lindex $place($name) 1]}]
-    }
-    lappend strip [list [expr {$px / [llength $part]}] [expr {$py / [llength $part]}] $part]
+# unit at each boundary split so that the strips differ by one flop at most
+# with a tile on every core chain there are none, and each of the top's core
+# flops joins, by its unit, the chain of the tile whose scan output lies
+# nearest, behind that tile, so that no chain hops far into a tile.
+if {[llength $top_chains]} {
+  set units [lsort -real -index 0 [scan_units $core_flops]]
+  set flop_total 0
+  foreach unit $units {
+    incr flop_total [llength [lindex $unit 2]]
   }
-}
-lappend strips $strip
-if {[llength $strips] != $strip_count} {
-  error "scan stitch: [llength $strips] strips for $strip_count top chains"
-}
-set strip_chains [lsort -command {apply {{a b} {
-  expr {[lindex $::pin_mid($a) 0] < [lindex $::pin_mid($b) 0] ? -1 : 1}
-}}} $strip_chains]
-foreach k $strip_chains strip $strips {
-  set body($k) [scan_body $strip $place($head($k))]
-}
-foreach k $top_chains {
-  set order($k) [concat [list $head($k)] $body($k) [list $tail($k)]]
+  set strip_count [llength $top_chains]
+  set strips {}
+  set strip {}
+  set room [expr {$flop_total / $strip_count + (0 < $flop_total % $strip_count)}]
+  set index 0
+  foreach unit $units {
+    lassign $unit x y members
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex $::place($a) 0] < [lindex $::place($b) 0] ? -1 : 1}
+    }}} $members]
+    while {[llength $members]} {
+      if {$room == 0} {
+        lappend strips $strip
+        set strip {}
+        incr index
+        set room [expr {$flop_total / $strip_count + ($index < $flop_total % $strip_count)}]
+      }
+      set part [lrange $members 0 [expr {$room - 1}]]
+      set members [lrange $members [llength $part] end]
+      incr room -[llength $part]
+      set px 0.0
+      set py 0.0
+      foreach name $part {
+        set px [expr {$px + [lindex $place($name) 0]}]
+        set py [expr {$py + [lindex $place($name) 1]}]
+      }
+      lappend strip [list [expr {$px / [llength $part]}] [expr {$py / [llength $part]}] $part]
+    }
+  }
+  lappend strips $strip
+  if {[llength $strips] != $strip_count} {
+    error "scan stitch: [llength $strips] strips for $strip_count top chains"
+  }
+  set top_chains [lsort -command {apply {{a b} {
+    expr {[lindex $::pin_mid($a) 0] < [lindex $::pin_mid($b) 0] ? -1 : 1}
+  }}} $top_chains]
+  foreach k $top_chains strip $strips {
+    set order($k) [concat [list $head($k)] [scan_body $strip $place($head($k))] [list $tail($k)]]
+  }
+} else {
+  foreach k [dict keys $chain_tile] {
+    set tile_out($k) [scan_center [[[dict get $chain_tile $k] findITerm scan_out\[3\]] getBBox]]
+    set share($k) {}
+  }
+  foreach unit [scan_units $core_flops] {
+    set best ""
+    foreach k [dict keys $chain_tile] {
+      set distance [scan_distance [lrange $unit 0 1] $tile_out($k)]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    lappend share($best) $unit
+  }
+  foreach k [dict keys $chain_tile] {
+    set body($k) [scan_body $share($k) $tile_out($k)]
+  }
 }
 
 # tile chains pass through the tile's four chains in turn
 dict for {k tile} $chain_tile {
-  if {$shared_strips} {
-    set order($k) [concat [list $head($k)] $body($k) [list [list tile $tile] $tail($k)]]
+  if {[info exists body($k)]} {
+    set order($k) [concat [list $head($k) [list tile $tile]] $body($k) [list $tail($k)]]
   } else {
     set order($k) [list $head($k) [list tile $tile] $tail($k)]
   }

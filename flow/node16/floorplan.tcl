@@ -94,4 +94,57 @@ for {set index 0} {$index < $under_bank} {incr index} {
   place_macro -macro_name [[lindex $tiles [expr {$north_count + $index}]] getName] -location [list $x $south_y] -orientation MX
 }
 
+# southeast blockages
+# the band under the east column, with the foot of the gap west of it, is
+# closed to cells and its rows go, since repair buffers legalized there would
+# pull the column's wires away from the spine. the channel inside the column
+# and the rest of the gap west of it stay soft, as between the northern rows.
+set east_tiles [lrange $tiles [expr {$north_count + $under_bank}] end]
+set under_tiles [lrange $tiles $north_count [expr {$north_count + $under_bank - 1}]]
+set lower_box [[lindex $east_tiles end] getBBox]
+set upper_box [[lindex $east_tiles 0] getBBox]
+set inner_box [[lindex $under_tiles end] getBBox]
+set core_box [$block getCoreArea]
+odb::dbBlockage_create $block [$inner_box xMax] [$core_box yMin] [$core_box xMax] [$lower_box yMin]
+set blockage [odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]]
+$blockage setSoft
+set blockage [odb::dbBlockage_create $block [$inner_box xMax] [$lower_box yMin] [$lower_box xMin] [$inner_box yMax]]
+$blockage setSoft
+puts "blockages: 1 hard under the east column, 2 soft beside and inside it"
+
+# fabric pins
+# the core control block sits under the fabric pins, beside the status
+# registers of the fabric side, and counts the delivered results, whose event
+# register chain_out_ready reaches after its 355 ps outside. at the middle of
+# the north edge that wire ran 550 um from the chain-out pins. the fabric pins
+# stand over the east column instead.
+set fabric_center $east_x
+
+# net weights
+# placement pulls the chain-in port registers toward the bank, 270 um from
+# their pins, and leaves the counters' event registers and the gather's
+# grants midway to their loads, while the counters' carry chains and the
+# tiles' grant pins need all of the cycle. these nets weigh more in placement.
+set port_weight 8
+set event_weight 8
+set weighted 0
+foreach bterm [$block getBTerms] {
+  if {[string match chain_* [$bterm getName]]} {
+    [$bterm getNet] setWeight $port_weight
+    incr weighted
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core_ctl\.(format_error|duplicate)_q|^u_gather\.(delivered|saturated|tile_grant)} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setWeight $event_weight
+      incr weighted
+    }
+  }
+}
+puts "net weights: $weighted nets"
+
 source $flow_dir/floorplan_end.tcl

@@ -31,6 +31,12 @@ NODE16_CHECKS := $(BUILD)/checks_node16
 NODE16_XCHECK_FILES = $(wildcard tb/models/*.sv) $(NODE16_SRC)/rtl/common/*.sv $(NODE16_SRC)/rtl/tile/qrd_tile_pkg.sv \
   $(filter-out %/qrd_tile_pkg.sv,$(wildcard $(NODE16_SRC)/rtl/tile/*.sv)) $(NODE16_SRC)/rtl/node/*.sv
 
+# clock tree cells
+# the trunk crosses a die half as wide again, and with the ten-tile node's
+# cells it reached the farthest tiles' clock pins 380 ps after the root
+NODE16_CTS_ROOT := BUFx24_ASAP7_75t_L
+NODE16_CTS_BUFFERS := BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 # the node's rules with the derivative's folders. the own checks read the
 # final layout.
 NODE16_VARS = NODE_BUILD=$(NODE16_BUILD) NODE_SOURCES="$(NODE16_SOURCES)" NODE_FLOORPLAN=$(NODE16_DIR)/floorplan.tcl \
@@ -41,6 +47,7 @@ NODE16_VARS = NODE_BUILD=$(NODE16_BUILD) NODE_SOURCES="$(NODE16_SOURCES)" NODE_F
   XCHECK_FILES="$(NODE16_XCHECK_FILES)" XCHECK_BUILD=$(NODE16_CHECKS)/xcheck \
   CI_NODE=$(CI_REAL)/qrd_node16 GATE_UNREAD_NODE="$(call ci_unread,$(NODE16_CONFIG))" \
   VIEWS_CONFIG=$(NODE16_CONFIG) LIBERTY_CHECK_BUILD=$(NODE16_CHECKS)/liberty \
+  NODE_SYNTH_SDC=constraints/qrd_node16_synth.sdc NODE_CTS_ROOT=$(NODE16_CTS_ROOT) NODE_CTS_BUFFERS="$(NODE16_CTS_BUFFERS)" \
   NODE16_AS_NODE=1 ECO1_AS_NODE=1
 NODE16 = $(MAKE) --no-print-directory $(NODE16_VARS)
 
@@ -84,6 +91,16 @@ equiv-node16:
 
 node16-checks: node16-floorplan-check node16-bumps-check node16-xcheck node16-scan-shift node16-flat-timing \
   node16-liberty-check
+
+# picture for the README
+doc/images/qrd_node16.png: $(NODE16_BUILD)/final.def flow/node/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_init -exit flow/node/picture.tcl > $(NODE16_BUILD)/picture.log 2>&1
+
+$(NODE16_BUILD)/%.png: $(NODE16_BUILD)/%.def flow/node/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_init -exit flow/node/picture.tcl > $(NODE16_BUILD)/picture.log 2>&1
 
 # hand-off views of the derivative
 node16-views:
