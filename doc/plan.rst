@@ -632,9 +632,10 @@ Scan, power and clock
 ~~~~~~~~~~~~~~~~~~~~~
 
 The derivative keeps 17 scan chains. Each of the 16 ``clk`` chains passes
-through one tile's four chains (8,607 flops) and carries a sixteenth of the
-node's own ``clk`` flops, about (11,941 - 192) / 16 = 730, so a chain holds
-about 9,340 flops and a full load takes about 93 us at 10 ns. The ``hclk``
+through one tile's four chains (8,607 flops) and carries a share of the
+node's own ``clk`` flops, on average (11,941 - 192) / 16 = 730, so a chain
+holds about 9,340 flops and a full load takes about 93 us at 10 ns (as built
+the shares follow the nearest tile; see As built). The ``hclk``
 chain carries the fabric side's flops, 192 in run eco_01. At ten tiles, ten
 chains pass through the tiles and six carry the node's own flops alone. The
 chain pins stay spread along the north edge, and a lockup latch stands
@@ -655,7 +656,7 @@ tiles and SRAMs                    293.2 mW              16 x 20 to 25 + 39 =
                                                          359 to 439 mW
 node's own logic                   23.8 mW               about 30 mW
                                                          (1.25 x 23.8)
-total                              317.0 mW              390 to 470 mW
+total                              317.0 mW              390 to 480 mW
 L                                  185,550 um2           278,490 um2
 density                            1.71 W/mm2            1.40 to 1.69 W/mm2
 bumps a rail (L / 43.2^2)          about 99              about 149
@@ -664,10 +665,12 @@ static drop, VDD and VSS           1.33%, 1.64%          near the ten-tile
                                                          node's
 =================================  ====================  ====================
 
-The density and the load of each bump stay at or under the ten-tile node's,
-so the drop is expected near its 1.33% and 1.64%, against the node's limit of
-2.5% and the tile's own 0.5%. The sign-off measures it with the bumps as
-sources.
+At the top of the range the node's own logic runs 1.6 times as often as at
+ten tiles (a subcarrier every 31 cycles against 50), up to about 42 mW, and
+the total reaches about 480 mW, 1.73 W/mm2 and 3.2 mW a bump, about 1% over
+the ten-tile node's. The drop is expected near its 1.33% and 1.64%, against
+the node's limit of 2.5% and the tile's own 0.5%. The sign-off measures it
+with the bumps as sources.
 
 The ``clk`` root stays at the pin at the inner corner (about x 361,
 y 257 um). The chain port registers at the west and east edges lie about
@@ -696,6 +699,17 @@ routing beside the ten-tile node's with the threads split, early sign-off,
 the negatives of its own checks and equivalence, for about 50 minutes in all.
 Both times are estimates until measured.
 
+Control paths across the die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three control paths cross the die in one cycle besides the eight stages: a
+tile's grant from the gather (up to 767 um to the far tile, against 526 um at
+ten tiles), a tile's ``in_ready`` to its channel register, and the pipelined
+core reset from the inner corner. Their slacks at SS in release 1.0's
+sign-off are +163.2, +180.1 and +191.3 ps. The chain-in packing registers to
+the R/z SRAMs had +103.6 ps there, and the table's slot choice back to the
+chain-in port registers +41.9 ps.
+
 Acceptance
 ~~~~~~~~~~
 
@@ -703,7 +717,39 @@ The arrangement is confirmed at placement and global route of the derivative
 by the overflow map (the spine west of the inner corner above all), flat
 timing of the latency stages at SS and FF, the setup slack of the chain-in
 write path, the port skew at the chain ports and the picture of the placed
-layout. B is built only if the spine west of the inner corner overflows.
+layout. B cannot be built from the same RTL, since its columns of three split
+the pairs of tiles that share a channel register, so A's remedies lie in
+placement. CI's time is expected over its aim of 30 minutes, and is measured.
+
+As built
+~~~~~~~~
+
+The first placement of A missed setup by 75.4 ps, on paths that the ten-tile
+node met by their shorter wires (run node16_route_01). The derivative's
+layout therefore differs from the ten-tile node's in these points, each set
+in its own scripts and settings:
+
+- Placement pulled the chain-in port registers some 270 um toward the bank,
+  and left the counters' event registers and the gather's grant registers
+  midway to their loads. The chain ports' nets and the nets of those
+  registers weigh eight times the others in global placement.
+- The fabric pins stand over the east column instead of the middle of the
+  north edge. The core control block, whose counters count the delivered
+  results that ``chain_out_ready`` releases, sits under them, now about
+  350 um of wire from the chain-out pins against 550 um.
+- Synthesis builds the four status counters' increments for half the core
+  period (a constraint of synthesis alone), since as ripple chains they took
+  some 500 ps.
+- The clock tree takes larger cells (a BUFx24 root, up to BUFx24), which
+  cut the latency of the registers from 398 to 656 ps to 361 to 633 ps.
+- Each node flop joins the scan chain of the tile whose scan output lies
+  nearest, behind that tile. The chains then hold 8,609 to 12,388 flops,
+  not 9,340 each. Shares cut by x had run 200 um and more into the tiles and
+  missed setup by 51 ps at global route.
+- The band under the east column is blocked to cells, and the column's
+  channel and the gap west of it are soft (design review, row R30).
+- The routed stage gives a lockup latch on a failing path the SLVT latch of
+  the same footprint.
 
 ECO stage
 ---------

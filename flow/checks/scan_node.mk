@@ -68,7 +68,9 @@ scan-shift-node: $(SCAN_NODE_CELLS) $(SCAN_NODE_BUILD)/qrd_node.v
 
 # the first tile instance of the node's netlist takes a copy of the tile whose
 # first scan flop has lost its scan enable. the node chain through that tile
-# must fail, and only that chain.
+# must fail, and only that chain. behind the tile the chain unloads wrong
+# bits, or unknown ones where the node's own flops follow the tile, since
+# the broken flop captures a value that reset never set.
 scan-shift-node-negative: $(SCAN_NODE_CELLS) $(SCAN_NODE_BUILD)/qrd_node.v
 	@sed -e 's/^module qrd_tile /module qrd_tile_no_enable /' -e "0,/\.SE([^)]*)/s//.SE(1'b0)/" \
 	  $(SCAN_NODE_BUILD)/qrd_tile.v > $(SCAN_NODE_BUILD)/qrd_tile_no_enable.v
@@ -80,7 +82,7 @@ scan-shift-node-negative: $(SCAN_NODE_CELLS) $(SCAN_NODE_BUILD)/qrd_node.v
 	chain=$$(awk -F'\t' -v tile="$$tile" '$$5 == tile { print $$1 }' $(SCAN_NODE_BUILD)/chains.tsv); \
 	echo "scan shift node: $$tile broken, on chain $${chain:-none}"; \
 	if [ -n "$$chain" ] && [ $$(cat $(SCAN_NODE_BUILD)/no_enable.status) -eq 1 ] \
-	  && grep -q -E "^SCAN chain $$chain: .* [1-9][0-9]* wrong" $(SCAN_NODE_BUILD)/no_enable.log \
+	  && grep -q -E "^SCAN chain $$chain: .* ([1-9][0-9]* wrong|0 wrong, [1-9][0-9]* unknown)" $(SCAN_NODE_BUILD)/no_enable.log \
 	  && grep -q 'SCAN FAIL: 1 of 17 chains' $(SCAN_NODE_BUILD)/no_enable.log; then \
 	  echo "scan shift node: the broken chain is caught"; else echo "scan shift node: the broken chain is not caught"; exit 1; fi
 
