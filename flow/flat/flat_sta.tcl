@@ -40,6 +40,45 @@ set sdc_log ""
 tee -quiet -variable sdc_log [list read_sdc $sdc]
 set_propagated_clock [all_clocks]
 
+# output budgets
+# the sign-off counts a reference pin's late clock arrival for an output's
+# setup and its early one for hold, with no reconvergence credit, and this
+# timer takes them the other way round (the node's routed stage read its
+# chain outputs 30 to 50 ps short at SS). each output delay is set again
+# against the ideal edge, moved by the arrival that the sign-off counts.
+proc reference_arrivals {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "flat timing: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+set file [open $sdc]
+set outputs 0
+while {[gets $file line] >= 0} {
+  if {![string match set_output_delay* $line]} {
+    continue
+  }
+  if {![regexp {^set_output_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(max|min) -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+      $line -> value clock kind reference port]} {
+    error "flat timing: output delay not read: $line"
+  }
+  if {![info exists arrivals($reference)]} {
+    set arrivals($reference) [reference_arrivals [get_pins $reference]]
+  }
+  lassign $arrivals($reference) early late
+  if {$kind eq "max"} {
+    set_output_delay -clock $clock -max [expr {$value - $late}] [get_ports $port]
+  } else {
+    set_output_delay -clock $clock -min [expr {$value - $early}] [get_ports $port]
+  }
+  incr outputs
+}
+close $file
+if {!$outputs} {
+  error "flat timing: no output delay in $sdc"
+}
+
 set report [open $out/timing.rpt w]
 puts $report "### corner $corner"
 puts $report "### tiles [llength $tiles]"
