@@ -34,6 +34,17 @@ target                         reads                                            
 ``TILE_CHECK_DEF`` and ``NODE_CHECK_DEF`` select another layout, for example
 a routed DEF, and ``TILE_CHECK_DB`` the tile's floorplan database.
 
+The sixteen-tile derivative runs the same checks on its own layout with the
+``node16-`` targets of ``flow/node16/node16.mk`` (``node16-floorplan-check``,
+``node16-bumps-check``, ``node16-xcheck``, ``node16-scan-shift``,
+``node16-flat-timing``, ``node16-liberty-check``, ``equiv-node16`` and their
+negatives). They read ``build/qrd_node16/final.def`` and the derivative's
+patched sources, and write under ``build/checks_node16``, ``build/scan_node16``
+and ``build/flat_node16``. The node's checks classify tiles by the notch's
+north face, so the derivative's column east of the bank counts below the
+spine, and its floorplan-check negatives are the node's cases made from its
+own layout (``node16-floorplan-check-negative``).
+
 Floorplan checks
 ----------------
 
@@ -379,7 +390,7 @@ port that does not exist to a copy of the SDC. The gate must fail on
 Flat timing
 -----------
 
-``flat-timing`` times the node flat through its ten tiles at SS and FF, each
+``flat-timing`` times the node flat through its tiles at SS and FF, each
 corner in a session of its own, and ``flow/flat/flat.mk`` holds its targets.
 A session reads the corner's LVT and SLVT Liberty and the SRAM's typical
 view, the node's routed netlist and SPEF, and the tile's routed netlist with
@@ -388,7 +399,11 @@ The constraints are the node SDC in ``func`` mode with propagated clocks.
 They are first resolved on the node with the tiles' timing views, as in the
 node's flow and sign-off, and written out with the reference pins that they
 chose, because the tiles' registers would otherwise move the mean clock
-arrival that the port budgets refer to.
+arrival that the port budgets refer to. The output delays are then set
+again against the ideal clock edge, moved by the reference register's late
+arrival for setup and its early one for hold, as the sign-off counts them and
+as the node's routed stage does, since this timer takes the two the other way
+round.
 
 The check reports the worst setup and hold of all paths, of the paths into
 and out of the tiles and of the paths inside them. ``flow/flat/stages.py``
