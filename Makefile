@@ -86,7 +86,15 @@ ci-node16:
 # ten-tile node with its ECO and the derivative go side by side after the
 # tile, whose run both need.
 signoff: signoff-tile
-	$(MAKE) -j 2 signoff-eco1 signoff-node16
+	$(MAKE) -j 2 signoff-side-eco1 signoff-side-node16
+
+# each side runs its own steps in order
+.PHONY: signoff-side-eco1 signoff-side-node16
+signoff-side-eco1:
+	$(MAKE) -j 1 signoff-eco1
+
+signoff-side-node16:
+	$(MAKE) -j 1 signoff-node16
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
