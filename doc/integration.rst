@@ -343,6 +343,65 @@ those of release 1.0, so the floorplan and routing of the chip around the
 macro stand. The Liberty views, the netlist, the SPEF and the GDS are
 written from the new layout and replace those of release 1.0.
 
+Release 2.0, the sixteen-tile node
+----------------------------------
+
+Release 2.0 is a second macro beside release 1.1: ``qrd_node`` with sixteen
+tiles, for the 40 MHz carrier. Its ports, port budgets, clocks, resets,
+register map (with the counter clear of release 1.1), scan ports and supply
+scheme are those of release 1.1, and so is everything in the sections above
+but for what this section states. Its views are written by ``make
+node16-views`` into ``build/qrd_node16/views``, with the same names as those
+of release 1.1. The ID register reads 0x51524410 (sixteen tiles) against
+0x5152440A.
+
+=========================================  ===================================  ===========================
+figure                                     value                                source
+=========================================  ===================================  ===========================
+outline, bounding box                      722.3 x 514.1 um (371,322 um2)       run node16_route_01
+notch, southwest quarter                   361.2 x 257.0 um                     run node16_route_01
+cycles a subcarrier, node bench workload   32.69 (goal 37.5)                    run node16_route_01
+setup, worst of SS, TT and FF, both modes  0.0 ps (a scan lockup latch that     run node16_route_01
+                                           borrows)
+hold, worst of SS, TT and FF, both modes   +5.3 ps (FF, shift)                  run node16_route_01
+clk arrival at the registers (mean)        546.1 ps SS, 414.5 ps TT, 339.8 ps   run node16_route_01
+                                           FF
+hclk arrival at the registers (mean)       194.1 ps SS, 156.6 ps TT, 134.0 ps   run node16_route_01
+                                           FF
+clock skew, port skew, clock slew          104.9 ps, 31.7 ps, 32.7 ps           run node16_route_01
+cells outside the tiles and SRAMs          69,303 (10,845 um2)                  run node16_route_01
+power at TT on the workload                448.8 mW, 415.2 mW of it in the      run node16_route_01
+                                           tiles and SRAMs (estimate)
+static drop, VDD and VSS                   1.29% and 1.46%                      run node16_route_01
+=========================================  ===================================  ===========================
+
+What differs from release 1.1:
+
+- Outline. The box is 722.3 um wide, half as wide again, and as tall. The
+  notch is the southwest quarter, 361.2 x 257.0 um, so the estimator
+  partition gets a notch half as wide again as well. The chain pins stand
+  at the same heights along the spine (y 259.2 to 304.6 um), on the west
+  and east edges 722.3 um apart.
+- Pin positions. ``clk``, ``rst_n`` and the estimator pins stand at the inner
+  corner, now at x 361.2 um. The fabric bus, ``hclk``, ``hresetn`` and
+  ``scan_en`` stand on the north edge centred at x 607.8 um, over the
+  southeast column of tiles, rather than in the middle. The scan pins of
+  even chains lie west of them and those of odd chains in the 60 um east of
+  them. The pin order table of the views gives every position.
+- Power. The node draws about 449 mW at TT against 317 mW, at nearly the
+  same density, and the supply mesh and bump pattern are those of release
+  1.1 over the larger outline (2,394 VDD and 2,448 VSS feed points).
+- Throughput. Sixteen tiles take a subcarrier every 32.69 clk cycles on the
+  node bench's workload, against 50.22, so the node keeps up with one
+  subcarrier every 37.5 cycles.
+- Scan. Each of the 16 ``clk`` chains passes through one tile, and the
+  node's own flops join the chain of the nearest tile, so the chains hold
+  8,609 to 12,388 flops. Chain 16 (``hclk``) holds 192. A full load of the
+  longest chain takes 12,388 shift cycles.
+- Clock latency. The mean clk arrival is about 100 ps later than in release
+  1.1 at each corner, so the chip's balancing of ``clk`` against its
+  neighbours must allow for it.
+
 Known limitations
 -----------------
 
