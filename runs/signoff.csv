@@ -13,6 +13,20 @@ qrd_node,setup_slack_ns,0
 qrd_node,synth_cells,31768
 qrd_node,timed_endpoints,55620
 qrd_node,wire_length_um,1.36962e+06
+qrd_node16,bench_cycles_per_subcarrier,32.69
+qrd_node16,cell_area_um2,10845.2
+qrd_node16,core_area_um2,366000
+qrd_node16,die_area_um2,371322
+qrd_node16,excepted_endpoints,1142
+qrd_node16,exceptions,9
+qrd_node16,hold_slack_ns,0.005304
+qrd_node16,max_delays_ns,26.318
+qrd_node16,period_ns,0.709
+qrd_node16,power_mw,448.767
+qrd_node16,setup_slack_ns,0
+qrd_node16,synth_cells,34726
+qrd_node16,timed_endpoints,64118
+qrd_node16,wire_length_um,1.85099e+06
 qrd_node_eco1,bench_cycles_per_subcarrier,50.22
 qrd_node_eco1,cell_area_um2,8558.3
 qrd_node_eco1,core_area_um2,243119
