@@ -76,7 +76,7 @@ endef
 
 flat-timing-negative:
 	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: no $$file"; exit 1; }; done
-	@mkdir -p $(FLAT_NEGATIVE)/extra_stage $(FLAT_NEGATIVE)/skip_stage $(FLAT_NEGATIVE)/tight_clock
+	@mkdir -p $(FLAT_NEGATIVE)/extra_stage $(FLAT_NEGATIVE)/skip_stage $(FLAT_NEGATIVE)/tight_clock $(FLAT_NEGATIVE)/late_outputs
 	@for case in extra_stage skip_stage; do \
 	  $(PYTHON) tests/cases/flat/bad_netlist.py $$case $(FLAT_NODE)/final.v $(FLAT_NEGATIVE)/$$case/final.v || exit 1; \
 	  ln -sf $(realpath $(FLAT_NODE)/final.spef) $(FLAT_NEGATIVE)/$$case/final.spef; done
@@ -84,3 +84,5 @@ flat-timing-negative:
 	$(call flat_expect_fail,extra_stage,FLAT_NODE=$(FLAT_NEGATIVE)/extra_stage FLAT_TILE_VIEWS=$(FLAT_TILE_VIEWS),structure.txt,$(FLAT_STAGE_FAULT) 5 edges from an SRAM,$(FLAT_STAGE_FAULT) 5 edges)
 	$(call flat_expect_fail,skip_stage,FLAT_NODE=$(FLAT_NEGATIVE)/skip_stage FLAT_TILE_VIEWS=$(FLAT_TILE_VIEWS),structure.txt,$(FLAT_STAGE_FAULT) 3 edges from an SRAM,$(FLAT_STAGE_FAULT) 3 edges)
 	$(call flat_expect_fail,tight_clock,FLAT_SDC=$(FLAT_NEGATIVE)/tight_clock/qrd_node.sdc FLAT_CORNERS=SS,flat_timing.txt,^FAIL SS all setup: slack -[0-9],$(FLAT_SLACK_FAULT))
+	@$(PYTHON) tests/cases/flat/late_outputs.py $(FLAT_SDC) $(FLAT_NEGATIVE)/late_outputs/qrd_node.sdc
+	$(call flat_expect_fail,late_outputs,FLAT_SDC=$(FLAT_NEGATIVE)/late_outputs/qrd_node.sdc FLAT_CORNERS=SS,flat_timing.txt,^FAIL SS all setup: slack -[0-9.]+ ps at chain_(out_[a-z]+(\[[0-9]+\])?|in_ready)$$,$(FLAT_SLACK_FAULT))
