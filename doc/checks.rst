@@ -416,9 +416,10 @@ other than four edges, a missing file, a report line that it cannot read, a
 warning while the constraints are read, or drivers without parasitics above
 1% of the cells of the top or of a tile. It writes ``build/flat/flat_timing.txt``.
 
-``flat-timing-negative`` plants three faults: an extra register in front of
-one tile's ``in_data`` pins, a bypassed channel register, and a clock of
-560 ps. Each must fail with its own message and no other.
+``flat-timing-negative`` plants four faults: an extra register in front of
+one tile's ``in_data`` pins, a bypassed channel register, a clock of 560 ps,
+and chain outputs with 300 ps more delay outside than their budget. Each must
+fail with its own message and no other.
 
 Checks of ECO 1
 ---------------
