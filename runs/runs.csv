@@ -50,3 +50,14 @@ release_1_0,node,release,0.0,0,0.9,,0,53896,8544.9,2467a30,make release-node on 
 eco_01,node,route,0.0,0,1.0,,0,54041,8558.3,c62bfac,ECO 1 (counter clear) on the final 1.0 layout: 145 cells added and 292 nets routed again in 5 s; hold repair at FF and SS and swaps at SS found nothing to do; setup 0.0 is a lockup latch borrowing
 eco_01,node,signoff,0.0,0,1.2,,0,54041,8558.3,8e8aaf8,signoff run --release on the ECO configuration: SIGNOFF PASS with 31 checks (frozen and goals included) in 79 min at 4 jobs; power 317.0 mW at TT; IR drop 1.33% VDD and 1.64% VSS
 eco_01,node,signoff,0.0,0,1.2,,0,54041,8558.3,f179e09,clean clone: make signoff-tile signoff-node (tile 28 and node 30 checks PASS; node DEF equal to 2467a30s) then after git pull the ECO part of make signoff: SIGNOFF PASS with 31 checks; own checks and equivalence pass; final DEF equal to the release run
+node16_route_01a,node16,place,-75.4,,8.8,,,,,uncommitted,16 tiles; arrangement A 722.304 x 514.080 um; chain_out_ready to u_gather.delivered over 550 um; chain-in port registers 270 um from their pins
+node16_route_01b,node16,place,-455.8,,,,,,,uncommitted,regions with groups for the port registers and core control; not kept by global placement (GPL-0014); withdrawn
+node16_route_01c,node16,place,-87.6,-673.9,11.2,,,,,uncommitted,fabric pins over the east column; counters' event registers midway; format_error_q to format_errors
+node16_route_01d,node16,groute,-48.3,-80.2,8.2,6,,,,uncommitted,net weights 8 on chain ports and event and grant nets (placement met); rst_n bound missed by the mean clock arrival of 718 ps; scan lockups into tiles
+node16_route_01e,node16,groute,-51.0,-89.6,8.2,,,,,uncommitted,BUFx24 root and up to BUFx24 in the clock tree (latency 361 to 633 ps); counters synthesized for half the period; scan shares cut by x end 200 um from their tiles
+node16_route_01,node16,synth,,,,,,34726,,f194b67,N_TILES=16 by patch on release 1.1's RTL; 11941 flops; LVT and SLVT
+node16_route_01,node16,place,-124.3,-1709.1,8.9,,,,192236,f194b67,scan shares by nearest tile; before the clock tree; area with macros
+node16_route_01,node16,groute,0.0,0,8.0,9,,,193355,f194b67,9 gcell edges over the adjusted capacity with free tracks
+node16_route_01,node16,route,0.0,0,5.5,,0,69303,10845,f194b67,one lockup latch into tile 9 swapped to SLVT (-3.2 ps before); setup 0.0 is a lockup latch borrowing
+node16_route_01f,node16,route,-21.1,-1651.2,10.2,,0,,,uncommitted,scan shares held within 10% of an even share; chain-in port registers carry hold buffers; not kept
+node16_route_01,node16,signoff,0.0,0,5.3,,0,69303,10845,f194b67,full sign-off: 29 checks pass and the record check asks for a first record; power 448.8 mW at TT; IR drop 1.29% VDD and 1.46% VSS; port skew 31.7 ps; die 371322 um2 against 378000
