@@ -138,7 +138,7 @@ ci_unread = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(n for a in
 GATE_UNREAD_NODE ?= $(call ci_unread,signoff/qrd_node.toml)
 
 flow-gate-node:
-	$(call ci_gate,qrd_node,$(CI_NODE)/gate,$(call ci_last_db,$(NODE_BUILD)),$(NODE_SDC),GATE_FLOW=flow/node ASAP7_VT="$(NODE_VT)" TILE_VIEWS=$(CI_TILE_VIEWS) GATE_UNREAD="$(GATE_UNREAD_NODE)")
+	$(call ci_gate,qrd_node,$(CI_NODE)/gate,$(call ci_last_db,$(NODE_BUILD)),$(NODE_SDC),GATE_FLOW=flow/node ASAP7_VT="$(NODE_VT)" TILE_VIEWS=$(CI_TILE_VIEWS) GATE_UNREAD="$(GATE_UNREAD_NODE)" GATE_OUTPUTS=flow/node/eco_outputs.tcl)
 
 # with only the address bits listed as unread, the other unread inputs must
 # fail the gate

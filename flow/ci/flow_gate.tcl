@@ -104,6 +104,15 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# output budgets
+# where the flow's routed stage sets the output delays as the sign-off counts
+# them (GATE_OUTPUTS), the gate does too: the late arrival at the slow corner
+# for setup, the early one at the fast corner for hold
+if {[info exists ::env(GATE_OUTPUTS)] && $routed} {
+  set output_scenes {slow fast}
+  source $::env(GATE_OUTPUTS)
+}
+
 # unconstrained endpoints
 # the verbose form lists the pins under each count, indented. inputs that the
 # sign-off configuration lists as unread reach no register and are left out.
