@@ -13,7 +13,7 @@ NODE_MACRO_LIBS = $(NODE_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 NODE_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT="$(NODE_VT)" NODE_BUILD=$(NODE_BUILD) NODE_SDC=$(NODE_SDC) TILE_VIEWS=$(TILE_VIEWS)
 NODE_FLOORPLAN ?= flow/node/floorplan.tcl
 NODE_CONFIG ?= signoff/qrd_node.toml
-NODE_FLOORPLAN_SCRIPTS := $(NODE_FLOORPLAN) $(addprefix flow/node/,floorplan_start.tcl floorplan_end.tcl libs.tcl bank.tcl pins.tcl taps.tcl pdn.tcl) flow/tile/scan_swap.tcl
+NODE_FLOORPLAN_SCRIPTS := $(NODE_FLOORPLAN) $(addprefix flow/node/,floorplan_start.tcl floorplan_north.tcl floorplan_end.tcl libs.tcl bank.tcl pins.tcl taps.tcl pdn.tcl) flow/tile/scan_swap.tcl
 
 .PHONY: node-synth node-floorplan node-place node-cts node-groute node-route node-gds node-picture node-signoff
 
