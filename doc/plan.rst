@@ -706,7 +706,11 @@ with a sign-off run and ``make signoff`` sharing the machine, so over the aim
 of 30 minutes. On a clean clone ``make signoff`` rebuilt the tile and signed
 it off in 24 minutes, and the two node layouts in 10 and 12 more, each byte
 for byte as in the workspace. The derivative's full sign-off alone took 104
-minutes at six jobs beside other runs, 99 of them in the DRC deck.
+minutes at six jobs beside other runs, 99 of them in the DRC deck. A node's
+sign-off holds a main process of 13 to 14 GB, so the two sides of ``make
+signoff`` fit the machine's 48 GB only without other sign-off runs beside
+them: with a release run and CI as well, the 1.0 node's sign-off was killed
+for want of memory.
 
 Control paths across the die
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
