@@ -326,7 +326,11 @@ Flow gate
 
 The gate runs in the layout tool with the flow's own libraries and the
 level's SDC, and prints every figure it checks. A routed database is timed on
-its extracted parasitics, a placed one on estimates from the placement.
+its extracted parasitics, a placed one on estimates from the placement. On a
+routed node the output delays are set again as the routed stage sets them,
+from the reference register's late arrival at SS and its early one at FF,
+since the layout tool's timer takes a reference pin's arrivals the other way
+round from the sign-off.
 
 ==================  =========================================================  ==================
 item                how it is measured                                         limit
