@@ -133,5 +133,37 @@ gather 1, 2, 3, 4                        +10.5, +59.0,
 The sign-off
 ------------
 
-See the README for the verdict and figures of the full sign-off of this
-layout.
+The first full run of ``signoff/qrd_node16.toml`` on this layout, at six jobs
+in 104 minutes, passed 29 checks and failed the record check alone, since
+``runs/signoff.csv`` held no row for the new configuration. A run with
+``--record`` over the checks that give the main figures wrote them (commit
+1e9d067). ``make signoff SIGNOFF_JOBS=4`` on a clean clone then rebuilt the
+layout byte for byte and its sign-off gave SIGNOFF PASS with 30 checks:
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 760 of the die's 3796 windows; --seed draws others
+  PASS  goals        2 of 2 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS qrd_node16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==================================  ===============================
+figure                              sign-off
+==================================  ===============================
+setup SS / TT / FF (func)           0.0 (latch) / 0.0 / +21.3 ps
+hold SS / TT / FF (func)            +18.8 / +12.5 / +5.7 ps
+hold FF (shift)                     +5.3 ps
+chain in / chain out port setup SS  +24.7 / +49.8 ps
+port skew SS / TT / FF              31.7 / 29.8 / 28.5 ps
+clock skew, clock slew              104.9 ps, 32.7 ps
+power at TT                         448.8 mW (415.2 in the tiles
+                                    and SRAMs, an estimate)
+static drop VDD / VSS               1.29% / 1.46%
+cells of its own                    69,303 (10,845 um2)
+==================================  ===============================
+
+The release run (``signoff run --release``) is recorded in the README.
