@@ -90,13 +90,13 @@ stage ended at 0.0 ps (a latch borrowing).
 Results
 -------
 
-===========  ========  ======  =======  ==================  ===  ========
-stage        setup ps  TNS ps  hold ps  overflow            DRC  area um2
-===========  ========  ======  =======  ==================  ===  ========
-placement    -124.3    -1709   +8.9                              192,236
-global route 0.0       0       +8.0     9 edges, none short      193,355
-routed stage 0.0       0       +5.5                         0    193,355
-===========  ========  ======  =======  ==================  ===  ========
+============  ========  ======  =======  ====================  ===  ========
+stage         setup ps  TNS ps  hold ps  overflow              DRC  area um2
+============  ========  ======  =======  ====================  ===  ========
+placement     -124.3    -1709   +8.9                                192,236
+global route  0.0       0       +8.0     9 edges, none short        193,355
+routed stage  0.0       0       +5.5                           0    193,355
+============  ========  ======  =======  ====================  ===  ========
 
 Areas count the macros. Setup of 0.0 ps is a lockup latch borrowing, and the
 routed stage's hold is the worst of SS (+18.7 ps), TT (+12.5 ps) and FF
