@@ -166,4 +166,9 @@ static drop VDD / VSS               1.29% / 1.46%
 cells of its own                    69,303 (10,845 um2)
 ==================================  ===============================
 
-The release run (``signoff run --release``) is recorded in the README.
+The release bars (``signoff run signoff/qrd_node16.toml --release``) passed
+on the same layout at commit 8748cd7: SIGNOFF PASS with 30 checks, release
+bars included, in 42 minutes at 14 jobs alone on the machine (DRC 2,528 s).
+Two earlier release runs, beside ``make signoff``'s two node sign-offs and
+CI, were killed by the out-of-memory handler; a node's sign-off holds a main
+process of 13 to 14 GB.

@@ -62,3 +62,4 @@ node16_route_01,node16,route,0.0,0,5.5,,0,69303,10845,f194b67,one lockup latch i
 node16_route_01f,node16,route,-21.1,-1651.2,10.2,,0,,,uncommitted,scan shares held within 10% of an even share; chain-in port registers carry hold buffers; not kept
 node16_route_01,node16,signoff,0.0,0,5.3,,0,69303,10845,f194b67,full sign-off: 29 checks pass and the record check asks for a first record; power 448.8 mW at TT; IR drop 1.29% VDD and 1.46% VSS; port skew 31.7 ps; die 371322 um2 against 378000
 node16_route_01,node16,signoff,0.0,0,5.3,,0,69303,10845,1ebc6d4,make signoff SIGNOFF_JOBS=4 on a clean clone with the record of 1e9d067: layout byte for byte; SIGNOFF PASS with 30 checks
+release_2_0,node16,release,0.0,0,5.3,,0,69303,10845,8748cd7,signoff run --release on the derivative: SIGNOFF PASS with 30 checks in 42 min at 14 jobs alone; two earlier release runs killed out of memory beside other sign-off runs and CI
