@@ -26,7 +26,7 @@ export FLOW_HOME
 SIGNOFF_JOBS ?= 4
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: all model ci ci-model ci-function ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-tile \
+.PHONY: all model ci ci-model ci-layout ci-function ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-tile \
   ci-node ci-node16 ci-eco1 signoff signoff-tile signoff-node signoff-eco1 signoff-node16 release release-tile release-node \
   release-eco1 release-node16 views clean
 
@@ -34,11 +34,13 @@ all: model tile-route node-route eco1-route node16-route
 
 model: model-test model-vectors-check schedule-model
 
-# the test command of the repository: the function runs and the tile's flow
-# go side by side, the two nodes' flows follow the tile's views side by side,
-# and the ECO follows the ten-tile node's layout
+# the test command of the repository: the function runs go beside the
+# layouts, the two nodes' flows follow the tile's views side by side, and the
+# ECO follows the ten-tile node's layout
 ci: ci-model
-	$(MAKE) -j 5 ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-tile
+	$(MAKE) -j 5 ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-layout
+
+ci-layout: ci-tile
 	$(MAKE) -j 2 ci-node ci-node16
 	$(MAKE) ci-eco1
 
