@@ -332,5 +332,6 @@ run node16_route_01.
      - CI with a second node layout and a second function sign-off with
        mutants would take 45 to 55 minutes in series.
      - low
-     - The two node layouts run side by side with the threads split.
-     - CI run time of the landing
+     - The two node layouts run side by side with the threads split, and
+       start beside the function runs once the tile's views are written.
+     - CI run ci_01, 30.7 minutes

@@ -702,9 +702,11 @@ Both times are estimates until measured.
 Measured (run node16_route_01): the bench's runs take 41.5 s in all at
 sixteen tiles, against the 31 to 35 s expected, and the design file gives the
 bench 51 s. CI passed from an empty HOME on a clean clone in 54.5 minutes,
-with a sign-off run and ``make signoff`` sharing the machine, so over the aim
-of 30 minutes. On a clean clone ``make signoff`` rebuilt the tile and signed
-it off in 24 minutes, and the two node layouts in 10 and 12 more, each byte
+with a sign-off run and ``make signoff`` sharing the machine, and in 49.5
+minutes alone. With the node flows started beside the function runs, once
+the tile's views are written, it took 30.7 minutes alone (run ci_01). On a
+clean clone ``make signoff`` rebuilt the tile and signed it off in 24
+minutes, and the two node layouts in 10 and 12 more, each byte
 for byte as in the workspace. The derivative's full sign-off alone took 104
 minutes at six jobs beside other runs, 99 of them in the DRC deck. A node's
 sign-off holds a main process of 13 to 14 GB, so the two sides of ``make
