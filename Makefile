@@ -85,18 +85,15 @@ ci-node16:
 	  node16-flow-gate-negative node16-flat-timing node16-flat-timing-negative equiv-node16
 
 # full sign-off of every level, the ECO and the derivative, outside CI. the
-# ten-tile node with its ECO and the derivative go side by side after the
-# tile, whose run both need.
+# node layouts go side by side after the tile's sign-off, and the node
+# sign-offs then run one at a time with more jobs each. two of them side by
+# side ran out of the machine's 48 GB, with a main process of 13 to 15 GB
+# each and proofs of up to 7 GB beside it.
+SIGNOFF_NODE_JOBS ?= 12
 signoff: signoff-tile
-	$(MAKE) -j 2 signoff-side-eco1 signoff-side-node16
-
-# each side runs its own steps in order
-.PHONY: signoff-side-eco1 signoff-side-node16
-signoff-side-eco1:
-	$(MAKE) -j 1 signoff-eco1
-
-signoff-side-node16:
-	$(MAKE) -j 1 signoff-node16
+	$(MAKE) -j 3 node-gds eco1-gds node16-gds
+	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-eco1
+	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-node16
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
