@@ -704,15 +704,17 @@ sixteen tiles, against the 31 to 35 s expected, and the design file gives the
 bench 51 s. CI passed from an empty HOME on a clean clone in 54.5 minutes,
 with a sign-off run and ``make signoff`` sharing the machine, and in 49.5
 minutes alone. With the node flows started beside the function runs, once
-the tile's views are written, it took 30.7 minutes alone (run ci_01). On a
-clean clone ``make signoff`` rebuilt the tile and signed it off in 24
-minutes, and the two node layouts in 10 and 12 more, each byte
-for byte as in the workspace. The derivative's full sign-off alone took 104
-minutes at six jobs beside other runs, 99 of them in the DRC deck. A node's
-sign-off holds a main process of 13 to 14 GB, so the two sides of ``make
-signoff`` fit the machine's 48 GB only without other sign-off runs beside
-them: with a release run and CI as well, the 1.0 node's sign-off was killed
-for want of memory.
+the tile's views are written, it took 30.7 minutes alone (run ci_01).
+
+A node's sign-off holds a main process of 10 to 15 GB and runs proofs of up
+to 7 GB beside it. Two of them side by side ran out of the machine's 48 GB
+on a clean clone with nothing else running, so ``make signoff`` builds the
+three node layouts side by side after the tile and then runs the node
+sign-offs one at a time at 12 jobs. On a clean clone it passed at every level
+in 139.6 minutes, against the four hours expected: the tile in 17 minutes,
+the layouts in 11, the sign-offs of the 1.0 node, ECO 1 and the derivative
+in 29, 31 and 44, and the own checks and equivalence proofs in 8 (run
+make_signoff_01).
 
 Control paths across the die
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ node_route_01,node,groute,2.3,0,9.1,20,,62408,9408,abe8ce8,M2-M7; overflow 3 tra
 node_route_01,node,route,-0.7,-0.7,8.2,,520,62408,9408,abe8ce8,all 520 router markers at the 260 pins on the notch faces; 600720 fill cells; utilization 38%
 node_route_02,node,synth,,,,,,31814,,436fb5d,N_TILES=10; 10661 flops; LVT and SLVT; RTL of eaaa382
 node_route_02,node,place,0.0,0,11.2,,,55035,9569,436fb5d,17 scan chains (10 through the tiles); outline 530.496 x 656.640 um; ideal clock
-node_route_02,node,cts,0.0,0,10.0,,,57920,8743,436fb5d,clk and hclk trees; four clock gates flattened, two of them with branch buffers; hold at FF
+node_route_02,node,cts,0.0,0,10.0,,,57920,8743,436fb5d,clk and hclk trees; four clock gates flattened; two of them with branch buffers; hold at FF
 node_route_02,node,groute,-13.7,-14.0,8.8,10,,59609,9270,436fb5d,10 gcell edges over the adjusted capacity with free tracks; two rounds of repair
 node_route_02,node,route,0.0,0,9.1,,0,59746,9284,436fb5d,after the hold stage on extracted routes (137 buffers); 520 router markers on the notch faces set apart; setup 0.0 is a lockup latch borrowing
 node_route_03a,node,route,-7.8,-99.1,3.8,7,0,58578,9240,1f06a22,RTL with the status snapshot change (b578ed7); nine hold buffers on each failing chain input; sign-off setup at SS -8.3 ps on chain_in_data
@@ -44,7 +44,7 @@ node_route_04,node,place,0.0,0,11.3,,,,130513,dbf6b88,gaps between northern tile
 node_route_04,node,groute,0.0,0,8.8,81,,,,dbf6b88,81 gcell edges over the adjusted capacity with free tracks; 59 of the 75 in the congestion report within 60 um of the inner corner
 node_route_04,node,route,0.0,0,1.0,,0,53896,8544.9,dbf6b88,routed stage one corner a session on OpenROAD extraction without margins; 10 hold buffers; no router marker; setup 0.0 is a lockup latch borrowing
 node_route_04,node,signoff,0.0,0,0.9,,0,53896,8544.9,dbf6b88,partial sign-off (all but function and decks) passes; power 317.0 mW at TT; IR drop 1.33% VDD and 1.64% VSS; die 247400 um2 against 260000
-node_route_04,node,signoff,0.0,0,0.9,,0,53896,8544.9,2467a30,make signoff on a clean clone: SIGNOFF PASS at both levels (tile 27 checks with lock not compared, node 30) and every own check passing in 99 min; worst setup without a latch borrowing +20.8 ps at SS in the slack table
+node_route_04,node,signoff,0.0,0,0.9,,0,53896,8544.9,2467a30,make signoff on a clean clone: SIGNOFF PASS at both levels (tile 27 checks with lock not compared; node 30) and every own check passing in 99 min; worst setup without a latch borrowing +20.8 ps at SS in the slack table
 release_1_0,tile,release,24.7,0,9.6,0,0,46888,7387.8,2467a30,signoff run --release on the clean clone's tile: SIGNOFF PASS with 28 checks including lock
 release_1_0,node,release,0.0,0,0.9,,0,53896,8544.9,2467a30,make release-node on the clean clone: SIGNOFF PASS with 30 checks including lock; a first run beside three others was killed out of memory and gave no verdict
 eco_01,node,route,0.0,0,1.0,,0,54041,8558.3,c62bfac,ECO 1 (counter clear) on the final 1.0 layout: 145 cells added and 292 nets routed again in 5 s; hold repair at FF and SS and swaps at SS found nothing to do; setup 0.0 is a lockup latch borrowing
@@ -63,3 +63,7 @@ node16_route_01f,node16,route,-21.1,-1651.2,10.2,,0,,,uncommitted,scan shares he
 node16_route_01,node16,signoff,0.0,0,5.3,,0,69303,10845,f194b67,full sign-off: 29 checks pass and the record check asks for a first record; power 448.8 mW at TT; IR drop 1.29% VDD and 1.46% VSS; port skew 31.7 ps; die 371322 um2 against 378000
 node16_route_01,node16,signoff,0.0,0,5.3,,0,69303,10845,1ebc6d4,make signoff SIGNOFF_JOBS=4 on a clean clone with the record of 1e9d067: layout byte for byte; SIGNOFF PASS with 30 checks
 release_2_0,node16,release,0.0,0,5.3,,0,69303,10845,8748cd7,signoff run --release on the derivative: SIGNOFF PASS with 30 checks in 42 min at 14 jobs alone; two earlier release runs killed out of memory beside other sign-off runs and CI
+make_signoff_01,tile,signoff,24.7,0,9.6,0,0,46888,7387.8,81103c1,make signoff on a clean clone alone: SIGNOFF PASS with 28 checks; DEF byte for byte; whole run 139.6 min
+make_signoff_01,node,signoff,0.0,0,0.9,,0,53896,8544.9,81103c1,make signoff on a clean clone alone: SIGNOFF PASS with 30 checks at 12 jobs in 29.4 min; DEF byte for byte
+make_signoff_01,node,signoff,0.0,0,1.2,,0,54041,8558.3,81103c1,make signoff on a clean clone alone: ECO 1 SIGNOFF PASS with 31 checks at 12 jobs in 30.7 min; DEF byte for byte
+make_signoff_01,node16,signoff,0.0,0,5.3,,0,69303,10845,81103c1,make signoff on a clean clone alone: SIGNOFF PASS with 30 checks at 12 jobs in 43.6 min; DEF byte for byte; side-by-side node sign-offs at 0f1faa8 ran out of memory
