@@ -313,7 +313,7 @@ upper one (110.6 um, upright)  tile                                    M7 betwee
 bank, for the southeast pair   scatter (276), gather of     about 430  3,460 on
 (234.1 um, upright)            channel 4 (142)                         M7
 channel above the southeast    scatter and gather between   432        364 on M4
-tiles (10 um, horizontal)      the two tiles' pin groups                and M6,
+tiles (10 um, horizontal)      the two tiles' pin groups               and M6,
                                                                        with M6
                                                                        over the
                                                                        bottom row

@@ -36,12 +36,12 @@ Runs
 Each run is ``.ci/run`` from an empty HOME on a clean clone, alone on the
 machine, with build/ in the clone.
 
-==========  =====================================  ========  ===========
-commit      order                                  result    time
-==========  =====================================  ========  ===========
-``2accb93`` function runs, then the node flows     pass      49.5 min
-``0f1faa8`` node flows beside the function runs    pass      30.7 min
-==========  =====================================  ========  ===========
+===========  ====================================  ======  ========
+commit       order                                 result  time
+===========  ====================================  ======  ========
+``2accb93``  function runs, then the node flows    pass    49.5 min
+``0f1faa8``  node flows beside the function runs   pass    30.7 min
+===========  ====================================  ======  ========
 
 In the second run the derivative's function sign-off with mutants ended
 last, 30 minutes in, and set the run's length. The layouts had ended before

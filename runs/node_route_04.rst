@@ -72,7 +72,7 @@ stage               setup ps   TNS ps  hold ps  overflow  DRC    area um2
 ==================  =========  ======  =======  ========  =====  ========
 placement           0.0        0       +11.3                     130,513
 global route        0.0        0       +8.8     81 edges
-routed stage        0.0        0       +1.0              0
+routed stage        0.0        0       +1.0               0
 ==================  =========  ======  =======  ========  =====  ========
 
 Setup of 0.0 ps is a lockup latch borrowing. Areas count the macros.
