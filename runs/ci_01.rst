@@ -41,10 +41,11 @@ commit       order                                 result  time
 ===========  ====================================  ======  ========
 ``2accb93``  function runs, then the node flows    pass    49.5 min
 ``0f1faa8``  node flows beside the function runs   pass    30.7 min
+``5c92af7``  node flows beside the function runs   pass    30.5 min
 ===========  ====================================  ======  ========
 
-In the second run the derivative's function sign-off with mutants ended
+In the second and third runs the derivative's function sign-off with mutants ended
 last, 30 minutes in, and set the run's length. The layouts had ended before
-it. The machine's memory in use peaked at 30.0 GB in the first minutes, when
-the four function runs and the tile's flow start together (30.7 GB in the
-first run).
+it. The machine's memory in use peaked at 30.0 GB in the second run's first
+minutes, when the four function runs and the tile's flow start together
+(30.7 GB in the first run).
