@@ -44,8 +44,8 @@ commit       order                                 result  time
 ``5c92af7``  node flows beside the function runs   pass    30.5 min
 ===========  ====================================  ======  ========
 
-In the second and third runs the derivative's function sign-off with mutants ended
-last, 30 minutes in, and set the run's length. The layouts had ended before
-it. The machine's memory in use peaked at 30.0 GB in the second run's first
-minutes, when the four function runs and the tile's flow start together
-(30.7 GB in the first run).
+In the second and third runs the derivative's function sign-off with
+mutants ended last, 30 minutes in, and set the run's length. The layouts had
+ended before it. The machine's memory in use peaked at 30.0 GB in the second
+run's first minutes, when the four function runs and the tile's flow start
+together (30.7 GB in the first run).
