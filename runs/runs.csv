@@ -67,3 +67,7 @@ make_signoff_01,tile,signoff,24.7,0,9.6,0,0,46888,7387.8,81103c1,make signoff on
 make_signoff_01,node,signoff,0.0,0,0.9,,0,53896,8544.9,81103c1,make signoff on a clean clone alone: SIGNOFF PASS with 30 checks at 12 jobs in 29.4 min; DEF byte for byte
 make_signoff_01,node,signoff,0.0,0,1.2,,0,54041,8558.3,81103c1,make signoff on a clean clone alone: ECO 1 SIGNOFF PASS with 31 checks at 12 jobs in 30.7 min; DEF byte for byte
 make_signoff_01,node16,signoff,0.0,0,5.3,,0,69303,10845,81103c1,make signoff on a clean clone alone: SIGNOFF PASS with 30 checks at 12 jobs in 43.6 min; DEF byte for byte; side-by-side node sign-offs at 0f1faa8 ran out of memory
+ci_01,all,ci,,,,,,,,a8dabd4,.ci/run failed after 2196 s in both nodes' routed hold and fill step; disk 4.6 GB free against an 11.1 GB build
+ci_01,all,ci,,,,,,,,2accb93,.ci/run from an empty HOME on a clean clone alone: pass in 49.5 min with the node flows after the function runs
+ci_01,all,ci,,,,,,,,0f1faa8,.ci/run from an empty HOME on a clean clone alone: pass in 30.7 min with the node flows beside the function runs
+ci_01,all,ci,,,,,,,,5c92af7,.ci/run from an empty HOME on a clean clone alone: pass in 30.5 min
