@@ -45,6 +45,11 @@ for vt in vts:
     library_cells |= {cell.name for cell in library.each_cell()}
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds", gds_options)
 
+# the writer stamps the time into every library and cell record by default,
+# which made each build's GDS differ from the last
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+
 # the tile's own vias share names with the top's, so every cell of the tile
 # that is not a library cell is read under a name of the tile's own
 tile = db.Layout()
@@ -53,7 +58,7 @@ for cell in tile.each_cell():
     if cell.name not in library_cells and cell.name != "qrd_tile":
         cell.name = f"qrd_tile_{cell.name}"
 tile_copy = os.path.join(os.path.dirname(gds_file), "qrd_tile_renamed.gds")
-tile.write(tile_copy)
+tile.write(tile_copy, save_options)
 layout.read(tile_copy, gds_options)
 
 # the DEF reader flips a tile about its pins' bounding box, which its LEF
@@ -101,6 +106,6 @@ for info in list(merged.layer_infos()):
         drawn = merged.layer(info.layer, 0)
         merged_top.shapes(drawn).insert(merged_top.shapes(merged.layer(info)))
 
-merged.write(gds_file)
+merged.write(gds_file, save_options)
 print(f"gds: {gds_file}, {len(list(merged_top.each_child_cell()))} cells, layers "
       + " ".join(sorted(f"{info.layer}/{info.datatype}" for info in merged.layer_infos())))

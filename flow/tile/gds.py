@@ -46,5 +46,9 @@ for info in list(merged.layer_infos()):
         drawn = merged.layer(info.layer, 0)
         merged_top.shapes(drawn).insert(merged_top.shapes(merged.layer(info)))
 
-merged.write(gds_file)
+# the writer stamps the time into every library and cell record by default,
+# which made each build's GDS differ from the last
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"gds: {gds_file}, {len(list(merged_top.each_child_cell()))} cells")
