@@ -1,9 +1,10 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/libs.tcl
+source $flow_dir/constraints.tcl
 set build $::env(NODE_BUILD)
 
 read_db $build/placed.odb
-read_sdc $::env(NODE_SDC)
+read_constraints
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -107,7 +108,7 @@ estimate_parasitics -placement
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(NODE_SDC)
+read_constraints
 estimate_parasitics -placement
 write_db $build/cts_srams.odb
 

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/libs.tcl
+source $flow_dir/constraints.tcl
 set build $::env(NODE_BUILD)
 
 read_db $build/cts.odb
@@ -9,7 +10,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(NODE_SDC)
+read_constraints
 
 # global route
 # signals stay on M2 to M7, since M8 and M9 carry the mesh and the tiles'

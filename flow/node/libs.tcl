@@ -42,6 +42,7 @@ proc read_corner_liberty {role kit_corner} {
     error "no $kit_corner view of qrd_tile in $::tile_views"
   }
   lappend files [lindex $tile_lib 0]
+  dict set ::corner_libs $role $files
   foreach file $files {
     if {$role eq ""} {
       read_liberty $file

@@ -39,20 +39,22 @@ $(NODE_BUILD)/floorplan.odb: $(NODE_BUILD)/synth.v $(NODE_FLOORPLAN_SCRIPTS) $(T
 $(NODE_BUILD)/floorplan.def: $(NODE_BUILD)/floorplan.odb
 	@test -f $@
 
-$(NODE_BUILD)/placed.def: $(NODE_BUILD)/floorplan.odb flow/node/place.tcl flow/node/scan_stitch.tcl
+NODE_PLACE_SCRIPTS ?=
+$(NODE_BUILD)/placed.def: $(NODE_BUILD)/floorplan.odb flow/node/place.tcl flow/node/scan_stitch.tcl flow/node/constraints.tcl \
+  $(NODE_PLACE_SCRIPTS)
 	$(NODE_LAYOUT) $(PNR) flow/node/place.tcl > $(NODE_BUILD)/place.log 2>&1
 
 # clock trees and the stages after them repair hold at the fast corner
 NODE_CTS_ROOT ?= BUFx12_ASAP7_75t_L
 NODE_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
-$(NODE_BUILD)/cts.odb: $(NODE_BUILD)/placed.def flow/node/cts.tcl
+$(NODE_BUILD)/cts.odb: $(NODE_BUILD)/placed.def flow/node/cts.tcl flow/node/constraints.tcl
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" CTS_ROOT_BUFFER=$(NODE_CTS_ROOT) CTS_BUFFERS="$(NODE_CTS_BUFFERS)" \
 	  $(PNR) flow/node/cts.tcl > $(NODE_BUILD)/cts.log 2>&1
 
-$(NODE_BUILD)/groute_repaired.odb: $(NODE_BUILD)/cts.odb flow/node/groute.tcl
+$(NODE_BUILD)/groute_repaired.odb: $(NODE_BUILD)/cts.odb flow/node/groute.tcl flow/node/constraints.tcl
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" $(PNR) flow/node/groute.tcl > $(NODE_BUILD)/groute.log 2>&1
 
-$(NODE_BUILD)/route.odb: $(NODE_BUILD)/groute_repaired.odb flow/node/route.tcl
+$(NODE_BUILD)/route.odb: $(NODE_BUILD)/groute_repaired.odb flow/node/route.tcl flow/node/constraints.tcl
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" $(PNR) flow/node/route.tcl > $(NODE_BUILD)/route.log 2>&1
 
 # repairs on the extracted routes

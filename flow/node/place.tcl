@@ -1,9 +1,10 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/libs.tcl
+source $flow_dir/constraints.tcl
 set build $::env(NODE_BUILD)
 
 read_db $build/floorplan.odb
-read_sdc $::env(NODE_SDC)
+read_constraints
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -19,6 +20,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.3
 global_placement -timing_driven -routability_driven -density 0.5 -routability_target_rc_metric 0.8
 write_db $build/global_place.odb
+
+# spare cells, where the design asks for them
+if {[info exists ::env(NODE_SPARES)]} {
+  source $::env(NODE_SPARES)
+}
 
 # scan chains
 source $flow_dir/scan_stitch.tcl

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/libs.tcl
+source $flow_dir/constraints.tcl
 set build $::env(NODE_BUILD)
 
 read_db $build/groute_repaired.odb
@@ -8,7 +9,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc $::env(NODE_SDC)
+read_constraints
 set reports $build/reports
 file mkdir $reports
 
