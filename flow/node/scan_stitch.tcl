@@ -324,6 +324,134 @@ if {[llength $top_chains]} {
   foreach k $top_chains strip $strips {
     set order($k) [concat [list $head($k)] [scan_body $strip $place($head($k))] [list $tail($k)]]
   }
+} elseif {[info exists ::env(NODE_SCAN_SEGMENTS)]} {
+  # even segments
+  # the top's core flops are cut into one contiguous segment for each tile,
+  # of equal count, along a line that runs east along the spine and the bank
+  # strip past the northern tiles and comes back west through the southeast
+  # quarter past the southern ones, so that each segment lies beside its
+  # tile. a unit at a cut is split. the chain-in port registers stay on the
+  # chain that the nearest tile rule gives them, walked first and in a body
+  # of their own.
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set north {}
+  set south {}
+  foreach tile $tiles {
+    lassign $tile_pin($tile) x y
+    if {[[$tile getBBox] yMin] > $middle} {
+      lappend north [list $x [[$tile getBBox] yMin] $tile]
+    } else {
+      lappend south [list $x [[$tile getBBox] yMin] $tile]
+    }
+  }
+  set line_tiles {}
+  foreach entry [lsort -real -index 0 [lsort -real -index 1 $north]] {
+    lappend line_tiles [lindex $entry 2]
+  }
+  foreach entry [lsort -real -decreasing -index 0 [lsort -real -decreasing -index 1 $south]] {
+    lappend line_tiles [lindex $entry 2]
+  }
+
+  # port registers first
+  set port_pattern {^u_chain_in\.u_skid\.port_}
+  set port_units {}
+  set line_units {}
+  foreach unit [scan_units $core_flops] {
+    if {[regexp $port_pattern [lindex $unit 2 0]]} {
+      lappend port_units $unit
+    } else {
+      lappend line_units $unit
+    }
+  }
+  set port_groups [dict create]
+  foreach unit $port_units {
+    set best ""
+    foreach k [dict keys $chain_tile] {
+      set distance [scan_distance [lrange $unit 0 1] [scan_center [[[dict get $chain_tile $k] findITerm scan_out\[3\]] getBBox]]]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    dict lappend port_groups [dict get $chain_tile $best] $unit
+  }
+
+  # order along the line: north of the middle by x eastward, south of it by x
+  # westward
+  set keyed {}
+  foreach unit $line_units {
+    lassign $unit x y members
+    if {$y > $middle} {
+      lappend keyed [list 0 $x $y $members]
+    } else {
+      lappend keyed [list 1 [expr {-$x}] $y $members]
+    }
+  }
+  set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+  set flop_total 0
+  foreach unit [concat $keyed $port_units] {
+    incr flop_total [llength [lindex $unit end]]
+  }
+  set tile_total [llength $line_tiles]
+  set segment_index 0
+  proc segment_room {index} {
+    set room [expr {$::flop_total / $::tile_total + ($index < $::flop_total % $::tile_total)}]
+    set tile [lindex $::line_tiles $index]
+    if {[dict exists $::port_groups $tile]} {
+      foreach unit [dict get $::port_groups $tile] {
+        incr room -[llength [lindex $unit 2]]
+      }
+    }
+    return $room
+  }
+  set room [segment_room 0]
+  set segment {}
+  set segments {}
+  foreach unit $keyed {
+    lassign $unit side key y members
+    set x [expr {$side ? -$key : $key}]
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex $::place($a) 0] < [lindex $::place($b) 0] ? -1 : 1}
+    }}} $members]
+    if {$side} {
+      set members [lreverse $members]
+    }
+    while {[llength $members]} {
+      if {$room <= 0 && $segment_index < $tile_total - 1} {
+        lappend segments $segment
+        set segment {}
+        incr segment_index
+        set room [segment_room $segment_index]
+      }
+      set part [lrange $members 0 [expr {max(1, $room) - 1}]]
+      if {$segment_index == $tile_total - 1} {
+        set part $members
+      }
+      set members [lrange $members [llength $part] end]
+      incr room -[llength $part]
+      set px 0.0
+      set py 0.0
+      foreach name $part {
+        set px [expr {$px + [lindex $place($name) 0]}]
+        set py [expr {$py + [lindex $place($name) 1]}]
+      }
+      lappend segment [list [expr {$px / [llength $part]}] [expr {$py / [llength $part]}] $part]
+    }
+  }
+  lappend segments $segment
+  if {[llength $segments] != $tile_total} {
+    error "scan stitch: [llength $segments] segments for $tile_total tiles"
+  }
+  foreach tile $line_tiles segment $segments {
+    set k [dict get $placed_tiles $tile]
+    set start [scan_center [[$tile findITerm scan_out\[3\]] getBBox]]
+    set body($k) {}
+    if {[dict exists $port_groups $tile]} {
+      set body($k) [scan_body [dict get $port_groups $tile] $start]
+      set start $place([lindex $body($k) end])
+    }
+    lappend body($k) {*}[scan_body $segment $start]
+  }
 } else {
   foreach k [dict keys $chain_tile] {
     set tile_out($k) [scan_center [[[dict get $chain_tile $k] findITerm scan_out\[3\]] getBBox]]
