@@ -22,6 +22,7 @@ export FLOW_HOME
 -include flow/ci.mk
 -include eco/counter_clear/eco.mk
 -include flow/node16/node16.mk
+-include flow/node16/r21.mk
 
 SIGNOFF_JOBS ?= 4
 CI_BUILD := $(BUILD)/ci
