@@ -551,6 +551,16 @@ def plain_channels(macros, units):
     return channels
 
 
+def channel_crossings(channels, units):
+    """Gaps of at most 12 um between two channels in line, where the corners
+    of several macros meet. The same crossing is found along both axes."""
+    found = {}
+    lines = [(f"{first} and {second}", rectangle) for rectangle, _, first, second in channels]
+    for rectangle, gap, first, second in plain_channels(lines, units):
+        found.setdefault(rectangle, (rectangle, gap, first, second))
+    return list(found.values())
+
+
 def distance_to_box(x, y, rectangle):
     dx = max(rectangle[0] - x, 0, x - rectangle[2])
     dy = max(rectangle[1] - y, 0, y - rectangle[3])
@@ -588,6 +598,7 @@ def judge(def_path, netlist_path, lef_paths):
     macros = [(component.name, box(component, masters[component.master], units)) for component in components
               if masters[component.master].kind.startswith("BLOCK") and component.x is not None]
     channels = plain_channels(macros, units)
+    crossings = channel_crossings(channels, units)
     tiles = {component.name for component in components if component.master == "qrd_tile"}
 
     # names and cells
@@ -685,6 +696,11 @@ def judge(def_path, netlist_path, lef_paths):
                 result.fault("plain channel", f"{component.name} at ({extent[0] * um:.3f}, {extent[1] * um:.3f})"
                                               f" lies in the {gap * um:.2f} um channel between {first} and"
                                               f" {second}")
+        for rectangle, _, first, second in crossings:
+            if overlap_area(extent, rectangle):
+                result.fault("plain channel", f"{component.name} at ({extent[0] * um:.3f}, {extent[1] * um:.3f})"
+                                              f" lies where the channel between {first} meets the one between"
+                                              f" {second}")
         current = cluster_boxes.get(row["cluster"], extent)
         cluster_boxes[row["cluster"]] = (min(current[0], extent[0]), min(current[1], extent[1]),
                                          max(current[2], extent[2]), max(current[3], extent[3]))
@@ -723,10 +739,11 @@ def judge(def_path, netlist_path, lef_paths):
             result.fault("stock", f"region {region} holds no cluster")
 
     # reach of the own cells
-    reach = reach_figures(components, masters, units, channels, cluster_boxes, [extent for _, extent in macros])
+    reach = reach_figures(components, masters, units, channels + crossings, cluster_boxes,
+                          [extent for _, extent in macros])
 
     return {"design": design, "units": units, "rows": rows, "clusters": clusters, "stock": stock,
-            "cluster_boxes": cluster_boxes, "channels": channels, "reach": reach, "tied": tied,
+            "cluster_boxes": cluster_boxes, "channels": channels, "crossings": crossings, "reach": reach, "tied": tied,
             "inputs": inputs_total, "faults": result.faults}
 
 
@@ -834,6 +851,10 @@ def write_report(path, result, def_path, netlist_path):
     for rectangle, gap, first, second in sorted(result["channels"], key=lambda channel: channel[0]):
         lines.append(f"{gap * um:>8.2f} " + " ".join(f"{value * um:>9.3f}" for value in rectangle)
                      + f"  {first} and {second}")
+    lines += ["", "crossings of plain channels (judged as channel)"]
+    lines.append(f"{'x0_um':>9} {'y0_um':>9} {'x1_um':>9} {'y1_um':>9}  where the channels between")
+    for rectangle, _, first, second in sorted(result["crossings"], key=lambda crossing: crossing[0]):
+        lines.append(" ".join(f"{value * um:>9.3f}" for value in rectangle) + f"  {first} / {second}")
 
     reach = result["reach"]
     cells = reach["cells"]
@@ -843,14 +864,14 @@ def write_report(path, result, def_path, netlist_path):
         largest = reach["largest"]
         outside = reach["largest_outside"]
         lines += [
-            f"own standard cells: {cells}, of which {reach['in_channel']} lie in plain channels",
+            f"own standard cells: {cells}, of which {reach['in_channel']} lie in plain channels or their crossings",
             f"within {REACH:.0f} um: {reach['within']} ({100.0 * reach['within'] / cells:.2f}%);"
             f" in a straight line {reach['within_straight']} ({100.0 * reach['within_straight'] / cells:.2f}%)",
             f"largest distance: {largest[0]:.1f} um ({largest[1]} at {largest[2]:.1f}, {largest[3]:.1f})",
-            f"largest distance outside plain channels: {outside[0]:.1f} um ({outside[1]} at {outside[2]:.1f},"
-            f" {outside[3]:.1f})",
+            f"largest distance outside plain channels and crossings: {outside[0]:.1f} um ({outside[1]} at"
+            f" {outside[2]:.1f}, {outside[3]:.1f})",
             f"beyond {REACH:.0f} um: {reach['far_channel'] + reach['far_other']}, of which {reach['far_channel']}"
-            f" in plain channels and {reach['far_other']} elsewhere",
+            f" in plain channels or their crossings and {reach['far_other']} elsewhere",
             f"of those elsewhere, over a macro (before legalization only): {reach['far_macro']}",
         ]
     else:
