@@ -225,10 +225,17 @@ def main():
     port_nets = set(ports) | set(args.remove_output)
     bypassed = 0
     unread = 0
+    spares = 0
     for index, instance in list(instances.items()):
         if instance.master not in args.scan_latch:
             continue
         pins = {pin: expression for pin, expression, _, _ in instance.connections}
+        # a spare latch drives nothing and goes
+        if set(pins) == {"CLK", "D"}:
+            statements[index] = None
+            del instances[index]
+            spares += 1
+            continue
         if set(pins) != {"CLK", "D", "Q"}:
             fail(f"latch {instance.name} has pins {sorted(pins)}")
         ends, wrong = scan_reach(pins["Q"], index, instances, loads, args.scan_pin, assigned, port_nets)
@@ -238,7 +245,8 @@ def main():
         bypassed += 1
         unread += not ends
     if args.scan_latch:
-        print(f"netlist copy: {bypassed} lockup latches replaced by wires, {unread} of them unread")
+        print(f"netlist copy: {bypassed} lockup latches replaced by wires, {unread} of them unread, "
+              f"{spares} spare latches with no output removed")
 
     # planted fault
     if args.change_cell:
@@ -253,7 +261,7 @@ def main():
 
     header = source[:match.start()] + f"module {args.top} (" + ",\n    ".join(ports) + ");"
     with open(args.copy, "w") as handle:
-        handle.write(header + ";".join(statements) + ";" + tail + source[body_end:])
+        handle.write(header + ";".join(item for item in statements if item is not None) + ";" + tail + source[body_end:])
 
 
 if __name__ == "__main__":
