@@ -54,7 +54,7 @@ foreach row $rows {
 # the spine runs the whole width between the notch and the northern tiles,
 # the bank strip lies between the bank's top and the spine, and the north
 # strip above the northern tiles. in the southeast the clusters stand in the
-# slots between the bank's macro columns that are wider than a plain channel.
+# slots of the bank.
 set channel_limit [um 12.0]
 set pitch [um 100.0]
 set clusters {}
@@ -76,22 +76,47 @@ cluster_line spine [$core xMin] [$core xMax] $spine_bottom $north_bottom x
 cluster_line bankstrip $notch_x [$core xMax] $bank_top $spine_bottom x
 cluster_line north [$core xMin] [$core xMax] $north_top [$core yMax] x
 
-set covered {}
-foreach box $south_macros {
-  if {[$box yMin] < $bank_top && [$box yMax] > $bank_bottom} {
-    lappend covered [list [$box xMin] [$box xMax]]
+# slots: the gaps wider than a plain channel between the macros beside
+# each bank row, stacked where rows share a gap
+set row_tops [lsort -integer -unique [lmap box $srams {$box yMax}]]
+set row_bottoms [lsort -integer -unique [lmap box $srams {$box yMin}]]
+set gaps {}
+foreach bottom $row_bottoms top $row_tops {
+  set covered {}
+  foreach box $south_macros {
+    if {[$box yMin] < $top && [$box yMax] > $bottom} {
+      lappend covered [list [$box xMin] [$box xMax]]
+    }
+  }
+  set edge $notch_x
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span left right
+    if {$left - $edge > $channel_limit} {
+      lappend gaps [list $edge $left $bottom $top]
+    }
+    set edge [expr {max($edge, $right)}]
   }
 }
-set edge $notch_x
-set slots 0
-foreach span [lsort -integer -index 0 $covered] {
-  lassign $span left right
-  if {$left - $edge > $channel_limit} {
-    cluster_line southeast $edge $left $bank_bottom $bank_top y
-    incr slots
+set slots {}
+foreach gap [lsort -integer -index 2 $gaps] {
+  lassign $gap left right bottom top
+  set joined 0
+  for {set index 0} {$index < [llength $slots]} {incr index} {
+    lassign [lindex $slots $index] slot_left slot_right slot_bottom slot_top
+    if {$slot_left == $left && $slot_right == $right && $slot_top + $channel_limit >= $bottom} {
+      lset slots $index 3 $top
+      set joined 1
+    }
   }
-  set edge [expr {max($edge, $right)}]
+  if {!$joined} {
+    lappend slots $gap
+  }
 }
+foreach slot $slots {
+  lassign $slot left right bottom top
+  cluster_line southeast $left $right $bottom $top y
+}
+set slots [llength $slots]
 
 # fabric side
 # the stock for a change like the counter clear stands beside the status
