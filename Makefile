@@ -17,6 +17,7 @@ export FLOW_HOME
 -include flow/node/node.mk
 -include flow/node/views.mk
 -include flow/checks.mk
+-include flow/checks/spares.mk
 -include flow/checks/scan_node.mk
 -include flow/flat/flat.mk
 -include flow/ci.mk
@@ -27,22 +28,22 @@ export FLOW_HOME
 SIGNOFF_JOBS ?= 4
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: all model ci ci-model ci-layout ci-function ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-tile \
-  ci-node ci-node16 ci-eco1 signoff signoff-tile signoff-node signoff-eco1 signoff-node16 release release-tile release-node \
-  release-eco1 release-node16 views clean
+.PHONY: all model ci ci-model ci-layout ci-function ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-function-r21 ci-tile \
+  ci-node ci-node16 ci-r21 ci-eco1 signoff signoff-tile signoff-node signoff-eco1 signoff-node16 signoff-r21 release \
+  release-tile release-node release-eco1 release-node16 release-r21 views clean
 
-all: model tile-route node-route eco1-route node16-route
+all: model tile-route node-route eco1-route node16-route r21-route
 
 model: model-test model-vectors-check schedule-model
 
 # the test command of the repository: the function runs go beside the
-# layouts, the two nodes' flows follow the tile's views side by side, and the
-# ECO follows the ten-tile node's layout
+# layouts, the ten-tile node's and revision 2.1's flows follow the tile's
+# views side by side, and the ECO follows the ten-tile node's layout
 ci: ci-model
-	$(MAKE) -j 5 ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-layout
+	$(MAKE) -j 5 ci-function-tile ci-function-node ci-function-eco1 ci-function-r21 ci-layout
 
 ci-layout: ci-tile
-	$(MAKE) -j 2 ci-node ci-node16
+	$(MAKE) -j 2 ci-node ci-r21
 	$(MAKE) ci-eco1
 
 ci-model: model-test model-vectors-check schedule-model pick-model pick-model-negative prove-stage prove-stage-negative
@@ -63,6 +64,11 @@ ci-function-node16: node16-sources
 	mkdir -p $(CI_BUILD)
 	signoff run $(NODE16_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/node16-function > $(CI_BUILD)/node16-function.log 2>&1 || { tail -30 $(CI_BUILD)/node16-function.log; exit 1; }
 	tail -3 $(CI_BUILD)/node16-function.log
+
+ci-function-r21: node16-sources
+	mkdir -p $(CI_BUILD)
+	signoff run $(R21_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/r21-function > $(CI_BUILD)/r21-function.log 2>&1 || { tail -30 $(CI_BUILD)/r21-function.log; exit 1; }
+	tail -3 $(CI_BUILD)/r21-function.log
 
 ci-function-eco1: eco1-sources
 	mkdir -p $(CI_BUILD)
@@ -85,16 +91,25 @@ ci-node16:
 	  node16-bumps-check-negative node16-xcheck node16-scan-shift node16-scan-shift-negative node16-flow-gate \
 	  node16-flow-gate-negative node16-flat-timing node16-flat-timing-negative equiv-node16
 
-# full sign-off of every level, the ECO and the derivative, outside CI. the
-# node layouts go side by side after the tile's sign-off, and the node
+ci-r21:
+	$(MAKE) -j 1 r21-route r21-early r21-floorplan-check r21-floorplan-check-negative r21-bumps-check \
+	  r21-bumps-check-negative r21-xcheck r21-scan-shift r21-scan-shift-negative r21-flow-gate \
+	  r21-flow-gate-negative r21-flat-timing r21-flat-timing-negative spares-check spares-check-negative equiv-r21
+
+# full sign-off of every level, the ECO and revision 2.1, outside CI. the
+# node layouts go side by side after the tile's sign-off, release 2.0's among
+# them, which is rebuilt to be compared and not signed off again. the node
 # sign-offs then run one at a time with more jobs each. two of them side by
 # side ran out of the machine's 48 GB, with a main process of 13 to 15 GB
-# each and proofs of up to 7 GB beside it.
+# each and proofs of up to 7 GB beside it. the last step compares every
+# release's DEF and GDS with the committed checksums.
 SIGNOFF_NODE_JOBS ?= 12
 signoff: signoff-tile
-	$(MAKE) -j 3 node-gds eco1-gds node16-gds
+	$(MAKE) -j 2 node-gds eco1-gds
+	$(MAKE) -j 2 node16-gds r21-gds
 	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-eco1
-	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-node16
+	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-r21
+	$(MAKE) release-sums-check
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
@@ -109,8 +124,28 @@ signoff-node16: node16-sources
 	$(MAKE) node16-gds
 	$(MAKE) node16-signoff node16-checks equiv-node16
 
+signoff-r21: node16-sources
+	$(MAKE) r21-gds
+	$(MAKE) r21-signoff r21-checks equiv-r21
+
+# checksums of every release's final DEF and GDS
+# release-sums writes them from the current builds, once a release is
+# signed off; release-sums-check fails on any file that differs or is missing
+RELEASE_SUMS := runs/releases.sha256
+RELEASE_LEVELS := qrd_tile qrd_node qrd_node_eco1 qrd_node16 qrd_node16_r21
+
+.PHONY: release-sums release-sums-check
+release-sums:
+	@{ echo "# SHA-256 of each release's final DEF and GDS, written by make release-sums"; \
+	  for level in $(RELEASE_LEVELS); do sha256sum $(BUILD)/$$level/final.def $(BUILD)/$$level/final.gds || exit 1; done; } \
+	  > $(RELEASE_SUMS).new && mv $(RELEASE_SUMS).new $(RELEASE_SUMS)
+	@cat $(RELEASE_SUMS)
+
+release-sums-check:
+	@grep -v '^#' $(RELEASE_SUMS) | sha256sum --strict -c -
+
 # the release bars on the layouts that make signoff builds
-release: release-tile release-node release-eco1 release-node16
+release: release-tile release-node release-eco1 release-r21
 
 release-tile: $(TILE_BUILD)/final.gds $(TILE_VIEW_FILES)
 	signoff run signoff/qrd_tile.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-tile
@@ -124,8 +159,12 @@ release-eco1: $(ECO1_BUILD)/final.gds
 release-node16: node16-sources
 	signoff run $(NODE16_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node16
 
+release-r21: node16-sources
+	signoff run $(R21_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node16-r21
+
 # hand-off views of release 1.1, from the ECO's layout, and of the derivative
-views: eco1-views node16-views
+# at releases 2.0 and 2.1
+views: eco1-views node16-views r21-views
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,9 +1,8 @@
 # constraints
 # the flow's own mode leaves scan_en free, so that one session times shift
-# and capture together. NODE_MODES names the sign-off's modes instead: each is
-# read into a mode of its own and timed at every corner of the session, with
-# scan_en held as the sign-off holds it, so that shift paths are timed at the
-# shift clock.
+# and capture together. NODE_MODES names modes to time side by side instead,
+# the flow's own as "flow" and the sign-off's by their names: each is read
+# into a mode of its own and timed at every corner of the session.
 proc read_constraints {} {
   if {![info exists ::env(NODE_MODES)]} {
     read_sdc $::env(NODE_SDC)
@@ -11,7 +10,11 @@ proc read_constraints {} {
   }
   foreach mode $::env(NODE_MODES) {
     set_mode $mode
-    set ::SIGNOFF_MODE $mode
+    if {$mode eq "flow"} {
+      unset -nocomplain ::SIGNOFF_MODE
+    } else {
+      set ::SIGNOFF_MODE $mode
+    }
     read_sdc $::env(NODE_SDC)
   }
 

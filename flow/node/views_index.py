@@ -29,6 +29,9 @@ DESCRIPTIONS = [
                                               "{corner}"),
     (r"pin_order\.txt", "signal pins from the layout, in order round the outline: name, direction, interface, "
                         "edge, layer and position"),
+    (r"qrd_node_spares\.rpt", "spare cells, each with its cell, place, cluster, region and clock, counts by region "
+                              "and kind, and the distance of the node's own cells to the nearest cluster, written "
+                              "by flow/checks/spares.py from the routed DEF and netlist"),
     (r"README\.txt", "this table"),
 ]
 

@@ -11,10 +11,10 @@ R21_CONFIG := signoff/qrd_node16_r21.toml
 R21_CHECKS := $(BUILD)/checks_node16_r21
 
 # layout settings of the revision
-# the timing of the layout reads the sign-off's modes, the spare clusters
-# are placed after global placement and the chains are cut into even
-# segments
-R21_LAYOUT_ENV = NODE_MODES="func shift" NODE_SPARES=$(NODE16_DIR)/spares.tcl NODE_SCAN_SEGMENTS=1
+# the stages before routing time the sign-off's shift mode beside the flow's
+# own, the spare clusters are placed after global placement and the chains
+# are cut into even segments
+R21_LAYOUT_ENV = NODE_MODES="flow shift" NODE_SPARES=$(NODE16_DIR)/spares.tcl NODE_SCAN_SEGMENTS=1
 
 R21_VARS = NODE_BUILD=$(R21_BUILD) NODE_SOURCES="$(NODE16_SOURCES)" NODE_FLOORPLAN=$(NODE16_DIR)/floorplan.tcl \
   NODE_CONFIG=$(R21_CONFIG) NODE_SIGNOFF=$(BUILD)/signoff-node16-r21 NODE_EARLY=$(BUILD)/signoff-early-node16-r21 \
@@ -63,9 +63,11 @@ r21-flow-gate-negative:
 equiv-r21:
 	$(R21) equiv-node
 
-r21-checks: r21-floorplan-check r21-bumps-check r21-xcheck r21-scan-shift r21-flat-timing r21-liberty-check
+r21-checks: r21-floorplan-check r21-bumps-check r21-xcheck r21-scan-shift r21-flat-timing r21-liberty-check spares-check
 
 r21-views:
+	@mkdir -p $(R21_BUILD)/views
+	$(MAKE) --no-print-directory spares-report
 	$(R21) node-views
 
 $(R21_BUILD)/%.png: $(R21_BUILD)/%.def flow/node/picture.tcl
