@@ -71,3 +71,4 @@ ci_01,all,ci,,,,,,,,a8dabd4,.ci/run failed after 2196 s in both nodes' routed ho
 ci_01,all,ci,,,,,,,,2accb93,.ci/run from an empty HOME on a clean clone alone: pass in 49.5 min with the node flows after the function runs
 ci_01,all,ci,,,,,,,,0f1faa8,.ci/run from an empty HOME on a clean clone alone: pass in 30.7 min with the node flows beside the function runs
 ci_01,all,ci,,,,,,,,5c92af7,.ci/run from an empty HOME on a clean clone alone: pass in 30.5 min
+gds_xor_01,all,gds xor,,,,,,,,a6373ad,GDS of releases 2.0 and 1.0 and their tile against GDS from the same DEFs after c5f1236: XOR 0 differences on 33 tile and 46 node layers; files differ only in BGNLIB and BGNSTR time fields; new GDS twice byte for byte
