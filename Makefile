@@ -19,6 +19,7 @@ export FLOW_HOME
 -include flow/checks.mk
 -include flow/checks/spares.mk
 -include flow/checks/scan_node.mk
+-include flow/checks/gds_xor.mk
 -include flow/flat/flat.mk
 -include flow/ci.mk
 -include eco/counter_clear/eco.mk
