@@ -22,6 +22,15 @@ report_worst_slack -min -digits 1
 # the input budgets count from the SS reference register here, and the
 # chain-in port registers come as close to hold at SS as at FF
 global_route -start_incremental
+
+# setup at SS
+# with NODE_ECO_SETUP the last setup misses on the routed wires are sized
+# here, ahead of the hold repair at this corner, since the swaps of the next
+# stage cannot help a path that is SLVT already
+if {[info exists ::env(NODE_ECO_SETUP)]} {
+  repair_timing -setup -setup_margin 2 -sequence {size vt_swap}
+}
+
 repair_timing -hold -hold_margin -0.01
 detailed_placement
 global_route -end_incremental

@@ -24,6 +24,59 @@ report_worst_slack -min -digits 1
 # margin is kept beyond it. a margin just under zero also keeps the repair
 # from padding ends that already meet.
 global_route -start_incremental
+
+# chain-in port inputs
+# hold buffers go onto the chain-in inputs before the tree has settled, and
+# where the port registers' clock later comes earlier, an input can stay
+# padded far past hold here and miss setup at SS. with NODE_PORT_TRIM each
+# input gives back buffers, the one nearest its register first, while its
+# hold slack stays above the margin.
+if {[info exists ::env(NODE_PORT_TRIM)]} {
+  set trim_margin 15.0
+  set buffer_delay 12.0
+  set trimmed 0
+  set trimmed_ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match chain_in_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set holds {}
+    set endpoint ""
+    while {$net ne "NULL" && $endpoint eq ""} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set endpoint [lindex $loads 0]
+        break
+      }
+      if {[string match hold* [$inst getName]]} {
+        lappend holds $inst
+      }
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {$endpoint eq "" || ![llength $holds]} {
+      continue
+    }
+    set pin [get_pins "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"]
+    set removed 0
+    foreach inst [lreverse $holds] {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack < $trim_margin + $buffer_delay} {
+        break
+      }
+      remove_buffers [list [$inst getName]]
+      incr removed
+    }
+    incr trimmed $removed
+    incr trimmed_ports [expr {$removed > 0}]
+  }
+  puts "port trim: $trimmed hold buffers taken off $trimmed_ports chain-in inputs"
+}
+
 repair_timing -hold -hold_margin -0.01
 detailed_placement
 global_route -end_incremental
