@@ -23,6 +23,55 @@ report_worst_slack -min -digits 1
 # chain-in port registers come as close to hold at SS as at FF
 global_route -start_incremental
 
+# port registers' clock
+# the scan chains' ends are port registers too, and a few of them sit on
+# leaves that reach them over 25 ps before the mean of the port registers at
+# this corner, where the sign-off allows 35. with NODE_PORT_SKEW each such
+# register gets a buffer on its clock pin. their hold at FF had 20 ps and
+# more to spare, which the buffer's 8 ps there leaves.
+if {[info exists ::env(NODE_PORT_SKEW)]} {
+  set skew_limit 25.0
+  set port_registers [dict create]
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in {clk hclk scan_en}} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+      if {[llength $clock_pin] && ![string match ICG* [get_property $cell ref_name]]} {
+        dict set port_registers [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  set arrivals [dict create]
+  dict for {name pin} $port_registers {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      dict set arrivals $name [expr {($early + $late) / 2}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set delayed 0
+  dict for {name arrival} $arrivals {
+    if {$arrival < $mean - $skew_limit} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [dict get $port_registers $name] \
+        -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed
+      puts [format "port skew: %s %.1f ps before the mean of %.1f ps" $name [expr {$mean - $arrival}] $mean]
+      incr delayed
+    }
+  }
+  puts "port skew: $delayed of [dict size $arrivals] clk port registers delayed"
+  if {$delayed} {
+    detailed_placement
+  }
+}
+
 # setup at SS
 # with NODE_ECO_SETUP the last setup misses on the routed wires are sized
 # here, ahead of the hold repair at this corner, since the swaps of the next

@@ -14,9 +14,10 @@ R21_CHECKS := $(BUILD)/checks_node16_r21
 # the stages before routing time the sign-off's shift mode beside the flow's
 # own, the spare clusters are placed after global placement, the chains are
 # cut into even segments, the chain-in inputs give back the hold buffers that
-# the routed layout no longer needs, and the routed stage sizes the last
-# setup misses at SS
-R21_LAYOUT_ENV = NODE_MODES="flow shift" NODE_SPARES=$(NODE16_DIR)/spares.tcl NODE_SCAN_SEGMENTS=1 NODE_PORT_TRIM=1 NODE_ECO_SETUP=1
+# the routed layout no longer needs, and the routed stage gives early port
+# registers a clock buffer and sizes the last setup misses at SS
+R21_LAYOUT_ENV = NODE_MODES="flow shift" NODE_SPARES=$(NODE16_DIR)/spares.tcl NODE_SCAN_SEGMENTS=1 NODE_PORT_TRIM=1 NODE_PORT_SKEW=1 \
+  NODE_ECO_SETUP=1
 
 R21_VARS = NODE_BUILD=$(R21_BUILD) NODE_SOURCES="$(NODE16_SOURCES)" NODE_FLOORPLAN=$(NODE16_DIR)/floorplan.tcl \
   NODE_CONFIG=$(R21_CONFIG) NODE_SIGNOFF=$(BUILD)/signoff-node16-r21 NODE_EARLY=$(BUILD)/signoff-early-node16-r21 \
