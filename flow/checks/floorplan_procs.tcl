@@ -110,18 +110,27 @@ proc check_slvt {cap} {
 }
 
 # registers without a scan twin
+# spare flops hold no state that a test observes and stay off the chains;
+# the spare check judges them
 proc check_scan_flops {} {
   set plain {}
   set scan 0
+  set spares 0
   foreach inst [$::block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match DFF* $name]} {
+    if {[string match DFF* $name] && [string match spare_*_flop_* [$inst getName]]} {
+      incr spares
+    } elseif {[string match DFF* $name]} {
       lappend plain "[$inst getName] ($name)"
     } elseif {[string match SDF* $name]} {
       incr scan
     }
   }
-  check [expr {![llength $plain] && $scan}] "scan flops" "$scan scan flops, [llength $plain] plain" "no DFF master"
+  set text "$scan scan flops, [llength $plain] plain"
+  if {$spares} {
+    append text ", $spares spare flops off the chains"
+  }
+  check [expr {![llength $plain] && $scan}] "scan flops" $text "no DFF master"
   detail $plain
 }
 
