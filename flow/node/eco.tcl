@@ -77,7 +77,7 @@ if {[info exists ::env(NODE_PORT_SKEW)]} {
 # here, ahead of the hold repair at this corner, since the swaps of the next
 # stage cannot help a path that is SLVT already
 if {[info exists ::env(NODE_ECO_SETUP)]} {
-  repair_timing -setup -setup_margin 2 -sequence {size vt_swap}
+  repair_timing -setup -setup_margin 15 -sequence {size vt_swap}
 }
 
 repair_timing -hold -hold_margin -0.01

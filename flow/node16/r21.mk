@@ -73,6 +73,11 @@ r21-views:
 	$(MAKE) --no-print-directory spares-report
 	$(R21) node-views
 
+# the revision's abstract keeps release 2.0's pins and outline
+.PHONY: r21-lef-check
+r21-lef-check:
+	$(PYTHON) flow/checks/lef_pins.py $(NODE16_BUILD)/views/qrd_node.lef $(R21_BUILD)/views/qrd_node.lef
+
 $(R21_BUILD)/%.png: $(R21_BUILD)/%.def flow/node/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/node/picture.tcl > $(R21_BUILD)/picture.log 2>&1
