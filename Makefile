@@ -145,6 +145,15 @@ release-sums:
 release-sums-check:
 	@grep -v '^#' $(RELEASE_SUMS) | sha256sum --strict -c -
 
+# a copy with one checksum changed must fail
+.PHONY: release-sums-check-negative
+release-sums-check-negative:
+	@mkdir -p $(BUILD)/checks
+	@sed '0,/^[0-9a-f]/s/^[0-9a-f]/x/' $(RELEASE_SUMS) > $(BUILD)/checks/releases_changed.sha256
+	@if $(MAKE) --no-print-directory release-sums-check RELEASE_SUMS=$(BUILD)/checks/releases_changed.sha256 \
+	  > $(BUILD)/checks/releases_changed.log 2>&1; then echo "release sums: the changed checksum is not caught"; exit 1; \
+	  else grep -m 1 -i -e failed -e improperly $(BUILD)/checks/releases_changed.log; echo "release sums: the changed checksum is caught"; fi
+
 # the release bars on the layouts that make signoff builds
 release: release-tile release-node release-eco1 release-r21
 
