@@ -149,7 +149,8 @@ release-sums-check:
 .PHONY: release-sums-check-negative
 release-sums-check-negative:
 	@mkdir -p $(BUILD)/checks
-	@sed '0,/^[0-9a-f]/s/^[0-9a-f]/x/' $(RELEASE_SUMS) > $(BUILD)/checks/releases_changed.sha256
+	@sed '0,/^[0-9a-f]/{s/^0/1/;t;s/^[0-9a-f]/0/}' $(RELEASE_SUMS) > $(BUILD)/checks/releases_changed.sha256
+	@test $$(diff $(RELEASE_SUMS) $(BUILD)/checks/releases_changed.sha256 | grep -c '^<') -eq 1
 	@if $(MAKE) --no-print-directory release-sums-check RELEASE_SUMS=$(BUILD)/checks/releases_changed.sha256 \
 	  > $(BUILD)/checks/releases_changed.log 2>&1; then echo "release sums: the changed checksum is not caught"; exit 1; \
 	  else grep -m 1 -i -e failed -e improperly $(BUILD)/checks/releases_changed.log; echo "release sums: the changed checksum is caught"; fi
