@@ -14,7 +14,10 @@ The reviewer ran small simulations of the two changed modules. Rows R27 to
 R32 come from a review of the sixteen-tile derivative's plan against the
 requirements alone, before its layout, and rows D1 to D3 from the review of
 the derivative's architecture. The layout figures that cover them are from
-run node16_route_01.
+run node16_route_01. Rows S1 to S5 come from a review of the plan of
+revision 2.1 (spare cells, even scan chains and a reproducible GDS) before
+its layout, and rows S6 to S9 from its first layout trials (run
+r21_route_01).
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +338,100 @@ run node16_route_01.
      - The two node layouts run side by side with the threads split, and
        start beside the function runs once the tile's views are written.
      - CI run ci_01, 30.7 minutes
+   * - S1
+     - Even chains bring back release 2.0's misses. The longest chain must
+       give up about 2,580 flops that lie far from the other tiles, and at
+       2.0 shares cut by x missed 51 ps at global route and a 10% share missed
+       21.1 ps at the chain-in port registers, on shift paths that the
+       layout timed against the 709 ps clock because its own mode leaves
+       ``scan_en`` free.
+     - high
+     - The layout times the sign-off's shift mode beside its own. The node's
+       flops are cut into one contiguous segment a tile along the spine and
+       the southeast quarter, next to the tile. The chain-in port registers
+       stay on the chain that the nearest-tile rule gives them, walked first.
+       Three attempts, then the best balance is listed.
+     - scan shift with chain lengths (9,341 and 9,342 flops); placed and
+       routed timing at SS in both modes (run r21_route_01)
+   * - S2
+     - Spare flops hung on ``clk`` leaves only. In the spine the nearest leaf
+       is often behind a pipeline clock gate, and fixes of the fabric side
+       (ECO 1's two registers) are on ``hclk``, so a spare used there needs
+       new clock wiring or an unsynchronized crossing.
+     - medium
+     - Spare flops of the spine, bank strip and southeast hang on the
+       ungated ``clk`` root, those of the fabric side and the north strip on
+       the ``hclk`` root, before the tree is built. The spare report gives
+       each spare's clock.
+     - spare report; spare check, seen to fail on a spare flop behind a
+       clock gate
+   * - S3
+     - A cluster of about 30 gates and 4 flops is smaller than the one change
+       already made: ECO 1 took 145 cells in one region, 128 of them
+       two-input AND gates over the counters.
+     - medium
+     - The three fabric-side clusters beside the status counters and the
+       fabric side's registers hold 150 gates, 132 of them two-input, and 12
+       flops. Elsewhere a cluster holds 30 gates and 4 flops on a pitch of
+       about 100 um.
+     - spare report by region; spare check, seen to fail on a region short
+       of its stock
+   * - S4
+     - A metal-only change cannot insert hold buffers into fill or swap
+       threshold voltages, yet the plan aimed only at release 2.0's margins,
+       with no buffers, delay cells or lockup latches in the mix.
+     - medium
+     - Each cluster holds three buffers, two delay cells and a lockup latch.
+       2.0's margins are the floor, and the margins of the control, status
+       and fabric-side logic are reported with the revision.
+     - timing by region in run r21_route_01
+   * - S5
+     - 2.0 and 2.1 shared ``signoff/qrd_node16.toml`` and ``build/qrd_node16``:
+       the record check fails on 2.1's cell area, and recording again
+       overwrites 2.0's figures.
+     - medium
+     - 2.1 has ``signoff/qrd_node16_r21.toml`` with the locked limits of the
+       derivative and ``build/qrd_node16_r21``. 2.0 keeps its configuration,
+       folder and records.
+     - ``signoff run`` on both configurations; release 2.0's DEF and GDS
+       against ``runs/releases.sha256``
+   * - S6
+     - The sign-off's functional mode times the scan inputs too. ASAP7's scan
+       flop gives SI an unconditional setup and hold arc beside the arcs
+       that need SE high, so with ``scan_en`` at 0 every scan hop is still
+       held to 709 ps (23,882 SI endpoints in release 2.0's functional table
+       at SS). Timing the functional mode in the layout saves no hop.
+     - medium
+     - Short hops: each chain's node flops lie next to its tile. The layout
+       keeps its own mode for setup, which times the hops as the sign-off
+       does and more.
+     - sign-off slack of the revision, both modes
+   * - S7
+     - With the sign-off's two modes alone in the layout, ``scan_en`` is
+       constant in both and its tree is built for slew alone. It reached the
+       scan enables 2.95 ns after the clock against the 1.418 ns that the
+       shift protocol allows (first trial).
+     - high
+     - The layout times its own mode, in which ``scan_en`` is free and bound
+       to two core periods, and the sign-off's shift mode beside it. A third
+       mode with the scan inputs left out cost 170 to 250 ps of setup at
+       global route (second trial) and was dropped.
+     - routed timing of the revision in the flow's mode; scan shift
+       simulation with its ``scan_en`` assertion
+   * - S8
+     - The hold buffers on the chain-in inputs go in before the tree
+       settles. On the routed layout they padded hold at FF to +59 ps while
+       the same inputs missed setup at SS by 7.9 ps (third trial).
+     - medium
+     - The first routed repair stage takes hold buffers back off each
+       chain-in input, nearest the register first, while its hold slack at
+       FF stays above 15 ps.
+     - routed timing of the revision at SS and FF
+   * - S9
+     - The spares' slots were first found over the bank's full height, which
+       left the two free places above SRAM 12 without a cluster and about
+       500 own cells more than 60 um from one.
+     - low
+     - Slots are found beside each bank row and stacked, and the open places
+       take a cluster of their own.
+     - spare report, reach of the own cells

@@ -402,6 +402,38 @@ What differs from release 1.1:
   1.1 at each corner, so the chip's balancing of ``clk`` against its
   neighbours must allow for it.
 
+Revision 2.1 of release 2.0
+---------------------------
+
+Revision 2.1 replaces release 2.0 for production. Its function, ports, port
+budgets, pin positions, outline, clocks, resets and supply scheme are those
+of release 2.0, and the LEF's pins and outline equal 2.0's. Its views are
+written by ``make r21-views`` into ``build/qrd_node16_r21/views``, with the
+names of release 2.0's and one more, the spare report
+``qrd_node_spares.rpt``. The ID register reads 0x51524410 as in release 2.0.
+
+What differs from release 2.0:
+
+- Spare cells. 1,429 spare cells stand in 29 clusters over the node's own
+  standard-cell area, none in a tile or a plain channel: 30 gates, 4 flops,
+  3 buffers, 2 delay cells and a lockup latch in each of 26 clusters, and
+  the stock for a change like the counter clear (150 gates, 132 of them
+  two-input, and 12 flops) in three clusters beside the status counters and
+  the fabric side's registers. Their inputs are tied low and their outputs
+  unread. Spare flops of the spine, the bank strip and the southeast hang on
+  ungated ``clk`` leaves, those of the fabric side and the north strip on
+  ``hclk`` leaves. The spare report gives each spare's cell, place and clock.
+  A later fix of the node is made in metal alone with these cells, as a new
+  release of this macro with the same base layers.
+- Scan. The 16 ``clk`` chains hold 9,341 or 9,342 flops each (release 2.0:
+  8,609 to 12,388), so a full load takes 9,342 shift cycles, about 93 us at
+  the 10 ns shift clock, against 12,388 (124 us). Chain 16 (``hclk``) holds
+  192 as before. Each chain still passes one tile, from the same scan
+  ports.
+- GDS. The layout's GDS rebuilds byte for byte from the same DEF, and the
+  macro's GDS can be checked against a recorded checksum.
+- Timing and power. The figures of the table below replace 2.0's.
+
 Known limitations
 -----------------
 

@@ -768,6 +768,180 @@ in its own scripts and settings:
 - The routed stage gives a lockup latch on a failing path the SLVT latch of
   the same footprint.
 
+Revision 2.1 of the derivative
+------------------------------
+
+Revision 2.1 is the derivative's base layers made ready for production, with
+the function, RTL, tile, memories, ports, pin positions, outline and locked
+limits of release 2.0. Its layout adds spare cells for metal-only changes,
+cuts the scan chains into even lengths and writes a GDS that rebuilds byte
+for byte. It has its own sign-off configuration
+(``signoff/qrd_node16_r21.toml``, name ``qrd_node16_r21``, which includes the
+derivative's locked limits), design file, build folder
+(``build/qrd_node16_r21``) and make targets (``r21-*``), and runs the node's
+stage scripts with the settings of ``flow/node16/r21.mk``. Release 2.0 keeps
+its configuration, folder and records, and ``make signoff`` compares its
+final DEF and GDS with ``runs/releases.sha256``.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are placed in clusters after global placement by
+``flow/node16/spares.tcl``, which finds its regions from the macros and rows:
+
+=============  ======================================  ========  =========
+region         where                                   clusters  flop clock
+=============  ======================================  ========  =========
+spine          the whole width between the notch and   8         ``clk``
+               the northern tiles, along its middle
+bank strip     between the bank's top and the spine    4         ``clk``
+southeast      the bank's slots wider than a plain     6         ``clk``
+               channel, found beside each bank row
+north          above the northern tiles                8         ``hclk``
+fabric         beside the status counters, beside the  3         ``hclk``
+               fabric side's registers and between
+=============  ======================================  ========  =========
+
+Along each region the clusters stand on a pitch of about 100 um, so that an
+own cell of the spine lies at most about 50 um along it and 23 um across from
+a cluster. No cluster stands in a tile or in a plain channel, so the cells
+of the channel between the two tile rows and of the channels around the bank
+lie up to about 150 um from one.
+
+A cluster holds the logic that the node's netlist uses most, in the simplest
+forms, since a change made in metal replaces logic gate by gate. Of the 22,728
+logic cells of the synthesized netlist (flops, clock gates and ties aside),
+30% are inverters, 46% and-or forms, 9% two-input gates and 7% wider AND and
+OR gates. A metal-only change of the counter clear's kind is mostly two-input
+gates, so they take half of the mix:
+
+=================================  ==================================  ===========
+cells of a cluster                 kinds                               count
+=================================  ==================================  ===========
+inverters                          INVx1                               5
+two-input gates                    NAND2, NOR2, AND2, OR2, XOR2, XNOR2 15
+and-or forms                       AO21, OA21, AO22, OA22, OAI22,      10
+                                   AOI21
+flops                              DFFHQNx1 (no scan)                  4
+buffers for hold repair            BUFx2, BUFx4                        3
+delay cells                        HB2xp67, HB4xp67                    2
+lockup latch                       DLLx1                               1
+ties                               TIELOx1, one a dozen inputs         about 6
+=================================  ==================================  ===========
+
+The fabric clusters hold the stock for a change like the counter clear (ECO 1
+added 145 cells in one region, 128 of them two-input AND gates over the four
+counters, and two ``hclk`` registers). Each holds 50 gates (32 AND2, 4 each of
+NAND2, NOR2, OR2 and INVx1, 2 AO21), 4 flops, the buffers, delay cells and
+latch, so the three hold 150 gates, 132 of them two-input, and 12 flops.
+
+Every input but a clock is tied low through a TIELOx1 of the cluster, and no
+output is read. The cells are placed on free sites next to the cluster's
+point and fixed, and the gates and ties are also dont_touch, so that no
+repair resizes or removes them. The flops and latch hang on the ungated root
+of their region's clock before the tree is built, so that the tree is
+balanced with them and a metal change needs no clock wiring. They are left
+free of dont_touch, since the tree builder refuses a dont_touch sink.
+
+The checks see the spares as follows. The structure check finds no loop,
+undriven net or unread input in them, and the latches are listed with a
+reason beside the lockup latches. The scan stitch takes only scan flops, so
+the spares stay off the chains, and the scan shift simulation traces the 17
+chains from their ports as before. The four-state reset check simulates the
+RTL, which has no spares. The equivalence checker proves the routed netlist
+with the spare gates and flops in it, since nothing reads them; the copy of
+the netlist that it reads drops the spare latches, whose output is not
+connected. ``flow/checks/spares.py`` judges the spares themselves from the
+final DEF and netlist: tied inputs, unread outputs, the clock of each flop
+traced to its port past any clock gate, no spare in a tile or plain channel,
+and each region's stock. It writes the spare report of the views.
+
+Scan chains
+~~~~~~~~~~~
+
+The 16 ``clk`` chains each pass one tile (8,607 flops), so even totals need
+even shares of the node's own 11,749 ``clk`` flops, 734 or 735 each. The
+stitch cuts them into one contiguous segment a tile, of equal count, along a
+line that runs east along the spine past the northern tiles, in column
+order, and back west through the southeast quarter past the southern ones.
+Each segment then lies next to its tile, and the chain enters the tile from
+its head, leaves it into the segment and ends at its tail, as in release
+2.0. A gated branch stays one unit except where a cut splits it. The
+chain-in port registers stay on the chain that release 2.0's nearest-tile
+rule gives them and are walked first, in a walk of their own, so that their
+neighbours on the chain lie among themselves.
+
+Every ``clk`` chain holds 9,341 or 9,342 flops, against 8,609 to 12,388 at
+release 2.0, and the ``hclk`` chain 192. A full load takes 9,342 shift cycles
+against 12,388, a quarter less test time.
+
+Timing in the layout
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off times two modes, each with ``scan_en`` held: ``func`` at 0 and
+``shift`` at 1 with 10 ns clocks. The layout's own mode leaves ``scan_en``
+free, so that one session times shift and capture together and the
+``scan_en`` tree is bound to two core periods. Three points decided how the
+revision's layout times them (run r21_route_01):
+
+- The sign-off's functional mode times the scan inputs too. The scan flop's
+  Liberty gives SI an unconditional setup and hold arc beside the arcs that
+  need SE high, so with ``scan_en`` at 0 each scan hop is still held to
+  709 ps. Short hops, with each segment next to its tile, are what keep
+  them.
+- With only the sign-off's two modes in the layout, ``scan_en`` is constant
+  in both and its tree was built for slew alone, 2.95 ns late against the
+  1.418 ns of the shift protocol.
+- A third mode, the layout's own with the scan inputs left to the other two,
+  cost 170 to 250 ps of setup at global route.
+
+The stages before routing therefore time the layout's own mode and the
+sign-off's shift mode side by side, each at SS and FF, so that shift setup
+and hold are repaired as the sign-off times them. The routed stage repairs
+one corner a session as for release 2.0, in the layout's own mode, which
+holds the hold checks of both sign-off modes.
+
+Three steps of the routed stage are the revision's own:
+
+- The hold buffers of the chain-in inputs go in before the tree has
+  settled. Where the port registers' clock then comes earlier, an input
+  stays padded far past hold at FF and misses setup at SS (+59 ps and
+  -7.9 ps on ``chain_in_data[25]`` in the third trial). The FF stage takes
+  buffers back off each chain-in input, the one nearest its register first,
+  while its hold slack at FF stays above 15 ps.
+- The chain ends are port registers too, and the sign-off holds every port
+  register within 35.45 ps of their mean. The SS stage gives each port
+  register whose clock comes more than 25 ps before that mean a buffer on
+  its clock pin. Those registers had 20 ps and more of hold to spare at FF.
+- The SS stage then sizes and swaps cells to a setup margin of 15 ps before
+  it repairs hold at that corner, which keeps the gather 1 stage above
+  release 2.0's margin in flat timing.
+
+Release 2.0's margins are the floor: hold at FF +5.3 ps (shift) and +5.7 ps
+(func), the gather 1 stage +10.5 ps at SS in flat timing, and setup met with
+borrowing only at the lockup latches into tiles. A metal-only change has only
+the spare buffers for repair, so the run record gives the worst setup and
+hold slack of the control, status and fabric-side logic.
+
+GDS
+~~~
+
+KLayout's GDS writer stamps the time into the library record and into every
+cell record unless told not to, which made each build's GDS differ from the
+last while the DEF did not. Both GDS writers (``flow/tile/gds.py`` and
+``flow/node/gds.py``) set ``gds2_write_timestamps`` off, and every level's GDS
+now rebuilds byte for byte. Release 1.0's and 2.0's GDS written before the
+change equal the new ones by XOR on every layer, and differ only in the time
+fields of those records (run gds_xor_01).
+
+Next release
+~~~~~~~~~~~~
+
+The next release after 2.1 is a metal-only change on 2.1's final database,
+with its own configuration. Its ``[frozen]`` table keeps the base layers, the
+pins and the outline, and its stage repairs with spares alone, swaps no cell
+and leaves the fill in place.
+
 ECO stage
 ---------
 
