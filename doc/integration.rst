@@ -434,6 +434,21 @@ What differs from release 2.0:
   macro's GDS can be checked against a recorded checksum.
 - Timing and power. The figures of the table below replace 2.0's.
 
+=========================================  ===================================  ===========================
+figure                                     value                                source
+=========================================  ===================================  ===========================
+setup, worst of SS, TT and FF, both modes  0.0 ps (a scan lockup latch that     run r21_route_01
+                                           borrows)
+hold, worst of SS, TT and FF, both modes   +6.9 ps (FF)                         run r21_route_01
+clk arrival at the registers (mean, SS)    569.3 ps                             run r21_route_01
+clock skew, port skew, clock slew          73.8 ps, 26.9 ps, 29.1 ps            run r21_route_01
+cells outside the tiles and SRAMs          76,369 with 1,429 spares             run r21_route_01
+                                           (11,886 um2)
+power at TT on the workload                450.2 mW, 415.2 mW of it in the      run r21_route_01
+                                           tiles and SRAMs (estimate)
+static drop, VDD and VSS                   1.68% and 1.46%                      run r21_route_01
+=========================================  ===================================  ===========================
+
 Known limitations
 -----------------
 

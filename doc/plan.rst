@@ -815,19 +815,18 @@ logic cells of the synthesized netlist (flops, clock gates and ties aside),
 OR gates. A metal-only change of the counter clear's kind is mostly two-input
 gates, so they take half of the mix:
 
-=================================  ==================================  ===========
-cells of a cluster                 kinds                               count
-=================================  ==================================  ===========
-inverters                          INVx1                               5
-two-input gates                    NAND2, NOR2, AND2, OR2, XOR2, XNOR2 15
-and-or forms                       AO21, OA21, AO22, OA22, OAI22,      10
-                                   AOI21
-flops                              DFFHQNx1 (no scan)                  4
-buffers for hold repair            BUFx2, BUFx4                        3
-delay cells                        HB2xp67, HB4xp67                    2
-lockup latch                       DLLx1                               1
-ties                               TIELOx1, one a dozen inputs         about 6
-=================================  ==================================  ===========
+=================================  =====================================  ===========
+cells of a cluster                 kinds                                  count
+=================================  =====================================  ===========
+inverters                          INVx1                                  5
+two-input gates                    NAND2, NOR2, AND2, OR2, XOR2, XNOR2    15
+and-or forms                       AO21, OA21, AO22, OA22, OAI22, AOI21   10
+flops                              DFFHQNx1 (no scan)                     4
+buffers for hold repair            BUFx2, BUFx4                           3
+delay cells                        HB2xp67, HB4xp67                       2
+lockup latch                       DLLx1                                  1
+ties                               TIELOx1, one a dozen inputs            about 6
+=================================  =====================================  ===========
 
 The fabric clusters hold the stock for a change like the counter clear (ECO 1
 added 145 cells in one region, 128 of them two-input AND gates over the four

@@ -72,3 +72,10 @@ ci_01,all,ci,,,,,,,,2accb93,.ci/run from an empty HOME on a clean clone alone: p
 ci_01,all,ci,,,,,,,,0f1faa8,.ci/run from an empty HOME on a clean clone alone: pass in 30.7 min with the node flows beside the function runs
 ci_01,all,ci,,,,,,,,5c92af7,.ci/run from an empty HOME on a clean clone alone: pass in 30.5 min
 gds_xor_01,all,gds xor,,,,,,,,a6373ad,GDS of releases 2.0 and 1.0 and their tile against GDS from the same DEFs after c5f1236: XOR 0 differences on 33 tile and 46 node layers; files differ only in BGNLIB and BGNSTR time fields; new GDS twice byte for byte
+r21_route_01,node16_r21,groute,-46.9,-857.7,8.1,,,,,a4d097a,trial 1: sign-off modes func and shift in the layout with spares and even segments; scan_en tree built for slew alone
+r21_route_01,node16_r21,route,-761.8,,3.9,,,,,a4d097a,trial 1 routed at SS: scan_en reaches the scan enables 2.95 ns after the clock against 1.418 ns
+r21_route_01,node16_r21,groute,-214.8,-16293.0,8.5,,,,,a4d097a,trial 2 (working tree): the flow's own mode as a third with its scan inputs left out; stopped before routing
+r21_route_01,node16_r21,route,-7.7,-25.4,6.9,,0,,,aec6124,trial 3: flow's own mode and shift; sign-off setup -7.9 ps on chain_in_data[25] and port skew 36.2 ps
+r21_route_01,node16_r21,route,-2.4,-2.4,6.9,,0,,,ec70b5b,trial 4: chain-in hold trim (370 buffers off 140 inputs); sign-off setup -2.2 ps on one endpoint
+r21_route_01,node16_r21,route,0.0,0,6.9,,0,,,8293e2d,trial 5: SS sizing to 2 ps and clock buffers on seven early port registers; sign-off slack and clocks pass (port skew 26.9 ps); flat gather 1 +7.5 ps
+r21_route_01,node16_r21,route,0.0,0,6.9,,0,,,42ab135,trial 6 (final): SS sizing to 15 ps; flat gather 1 +20.5 ps

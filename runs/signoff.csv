@@ -27,6 +27,20 @@ qrd_node16,setup_slack_ns,0
 qrd_node16,synth_cells,34726
 qrd_node16,timed_endpoints,64118
 qrd_node16,wire_length_um,1.85099e+06
+qrd_node16_r21,bench_cycles_per_subcarrier,32.69
+qrd_node16_r21,cell_area_um2,11885.6
+qrd_node16_r21,core_area_um2,366000
+qrd_node16_r21,die_area_um2,371322
+qrd_node16_r21,excepted_endpoints,1142
+qrd_node16_r21,exceptions,9
+qrd_node16_r21,hold_slack_ns,0.006882
+qrd_node16_r21,max_delays_ns,26.318
+qrd_node16_r21,period_ns,0.709
+qrd_node16_r21,power_mw,450.229
+qrd_node16_r21,setup_slack_ns,0
+qrd_node16_r21,synth_cells,34726
+qrd_node16_r21,timed_endpoints,64142
+qrd_node16_r21,wire_length_um,1.88182e+06
 qrd_node_eco1,bench_cycles_per_subcarrier,50.22
 qrd_node_eco1,cell_area_um2,8558.3
 qrd_node_eco1,core_area_um2,243119
