@@ -79,3 +79,4 @@ r21_route_01,node16_r21,route,-7.7,-25.4,6.9,,0,,,aec6124,trial 3: flow's own mo
 r21_route_01,node16_r21,route,-2.4,-2.4,6.9,,0,,,ec70b5b,trial 4: chain-in hold trim (370 buffers off 140 inputs); sign-off setup -2.2 ps on one endpoint
 r21_route_01,node16_r21,route,0.0,0,6.9,,0,,,8293e2d,trial 5: SS sizing to 2 ps and clock buffers on seven early port registers; sign-off slack and clocks pass (port skew 26.9 ps); flat gather 1 +7.5 ps
 r21_route_01,node16_r21,route,0.0,0,6.9,,0,,,42ab135,trial 6 (final): SS sizing to 15 ps; flat gather 1 +20.5 ps
+ci_02,all,ci,,,,,,,,2363ffa,.ci/run from an empty HOME on a clean clone: pass in 35.1 min with revision 2.1's function sign-off and flow in place of 2.0's; the workspace sign-off ran beside it for 9 min
