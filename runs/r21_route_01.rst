@@ -92,6 +92,14 @@ signoff/qrd_node16_r21.toml -j 12 --record`` on it, on commit ``2363ffa``:
            note: the deck ran on 760 of the die's 3796 windows; --seed draws others
    SIGNOFF PASS qrd_node16_r21: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``signoff run signoff/qrd_node16_r21.toml --release -j 14`` on the same
+layout, with the record above committed, took 48 minutes:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS qrd_node16_r21: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ========================================  =====================  =====================
 figure                                    release 2.0            revision 2.1
                                           (node16_route_01)
