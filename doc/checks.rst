@@ -448,3 +448,52 @@ on that pin alone.
 The ECO's layout scripts stop on a router that leaves a violation: the
 router's report of each detailed route must exist and be empty. A report
 with one violation and a missing report were both seen to stop the check.
+
+Checks of revision 2.1
+----------------------
+
+The ``r21-`` targets of ``flow/node16/r21.mk`` run the derivative's checks
+on revision 2.1's layout (``build/qrd_node16_r21/final.def``) and write
+under ``build/checks_node16_r21``, ``build/scan_node16_r21`` and
+``build/flat_node16_r21``. The floorplan check counts the spare flops apart
+from the scan flops, and passes them off the chains only by their spare
+names. ``r21-lef-check`` compares the revision's abstract with release
+2.0's, as ``eco1-lef-check`` does for release 1.1.
+
+``spares-check`` (``flow/checks/spares.py``) judges the spare cells from the
+final DEF, the routed netlist and the LEFs, by their
+``spare_REGION_CLUSTER_KIND_INDEX`` names:
+
+=================  ============================================================
+item               fails on
+=================  ============================================================
+names, cells       a name it cannot read, a cell not of its kind, a spare in
+                   the DEF missing from the netlist or of another cell there
+inputs             an input on no net, or on a net that nothing drives
+outputs            an output that something reads (a tie may feed spares only)
+clocks             a flop or latch whose clock passes a clock gate, or traces
+                   to another port than its region's (``clk`` for the spine,
+                   bank strip and southeast, ``hclk`` for the north strip and
+                   the fabric side)
+places             a spare over a tile or an SRAM, or in a plain channel (a
+                   gap of 12 um or less between two macros whose facing edges
+                   overlap) or where two channels cross
+stock              a cluster without buffers, delay cells and a latch, a
+                   cluster outside the fabric side under 30 gates or 4 flops,
+                   the fabric side under 150 gates, 130 two-input, or 4 flops
+=================  ============================================================
+
+A missing file, a section it cannot read or a layout with no spares fails.
+``spares-report`` writes the spare report of the views, with the distance of
+every own cell to the nearest cluster. ``spares-check-negative``
+(``flow/checks/bad_spares.py``) plants 14 faults in copies of the DEF and
+netlist, among them a floating input, a spare moved into a tile and into a
+channel, a spare flop behind a clock gate and the fabric side's AND gates
+removed; each copy must fail with its own message.
+
+``release-sums-check`` compares every release's final DEF and GDS with
+``runs/releases.sha256``, and ``release-sums-check-negative`` must fail on a
+copy with one checksum changed. ``gds-xor`` (``flow/checks/gds_xor.py``)
+compares two GDS files layer by layer in KLayout's deep mode, and
+``gds-xor-negative`` must report a wire moved by 100 nm in a copy of the
+tile's GDS.
