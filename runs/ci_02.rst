@@ -57,8 +57,8 @@ runs/releases.sha256:
    build/qrd_node16_r21/final.gds: OK
 
 This is the layout part of ``make signoff`` on a clean clone. Its sign-off
-runs were not run there: the tile's and revision 2.1's ran in the workspace
-on the same GDS, and those of the 1.0 node and ECO 1, whose DEFs are the
-releases' and whose GDS differ from the released ones only in the writer's
-time fields (run gds_xor_01), were not run again.
+runs were not run there but in the workspace, on the same DEFs and GDS: the
+tile's (SIGNOFF PASS, 28 checks), ``make signoff-eco1 SIGNOFF_JOBS=12``
+(the 1.0 node SIGNOFF PASS with 30 checks, ECO 1 with 31, their own checks
+and equivalence proof, 66 minutes) and revision 2.1's (run r21_route_01).
 
