@@ -80,3 +80,7 @@ r21_route_01,node16_r21,route,-2.4,-2.4,6.9,,0,,,ec70b5b,trial 4: chain-in hold 
 r21_route_01,node16_r21,route,0.0,0,6.9,,0,,,8293e2d,trial 5: SS sizing to 2 ps and clock buffers on seven early port registers; sign-off slack and clocks pass (port skew 26.9 ps); flat gather 1 +7.5 ps
 r21_route_01,node16_r21,route,0.0,0,6.9,,0,,,42ab135,trial 6 (final): SS sizing to 15 ps; flat gather 1 +20.5 ps
 ci_02,all,ci,,,,,,,,2363ffa,.ci/run from an empty HOME on a clean clone: pass in 35.1 min with revision 2.1's function sign-off and flow in place of 2.0's; the workspace sign-off ran beside it for 9 min
+r21_route_01,node16_r21,signoff,0.0,0,6.9,,0,76369,11885.6,2363ffa,final layout of trial 6: signoff run --record SIGNOFF PASS 29 checks in 47 min at 12 jobs; port skew 26.9 ps; flat gather 1 +20.5 ps; 1429 spares; chains 9341 or 9342 flops
+r21_route_01,node16_r21,release,0.0,0,6.9,,0,76369,11885.6,2363ffa,same layout: signoff run --release SIGNOFF PASS 30 checks in 48 min at 14 jobs
+ci_02,all,signoff,,,,,,,,2363ffa,workspace on the GDS without time stamps: make signoff-eco1 SIGNOFF_JOBS=12 passed in 66 min (1.0 node SIGNOFF PASS 30 and ECO 1 SIGNOFF PASS 31 with own checks and equivalence); tile sign-off SIGNOFF PASS 28
+ci_02,all,rebuild,,,,,,,,2363ffa,clean clone after CI: every release's final DEF and GDS rebuilt equal to runs/releases.sha256 (10 of 10)
