@@ -47,7 +47,8 @@ $(NODE_BUILD)/placed.def: $(NODE_BUILD)/floorplan.odb flow/node/place.tcl flow/n
 # clock trees and the stages after them repair hold at the fast corner
 NODE_CTS_ROOT ?= BUFx12_ASAP7_75t_L
 NODE_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
-$(NODE_BUILD)/cts.odb: $(NODE_BUILD)/placed.def flow/node/cts.tcl flow/node/constraints.tcl
+$(NODE_BUILD)/cts.odb: $(NODE_BUILD)/placed.def flow/node/cts.tcl flow/node/constraints.tcl \
+  $(foreach corner,ss tt ff,$(TILE_VIEWS)/qrd_tile_$(corner).lib)
 	$(NODE_LAYOUT) CORNERS="$(NODE_CORNERS)" CTS_ROOT_BUFFER=$(NODE_CTS_ROOT) CTS_BUFFERS="$(NODE_CTS_BUFFERS)" \
 	  $(PNR) flow/node/cts.tcl > $(NODE_BUILD)/cts.log 2>&1
 
