@@ -130,9 +130,14 @@ Alignment of the two streams
 
 The node holds a window of 64 subcarriers. The slot of a subcarrier is its
 index mod 64. A slot is free, or holds one index with an R/z-complete flag and
-an antenna mask. A beat or row is accepted when its slot is free or holds the
-same index, and waits otherwise until the slot is freed. On chain in only
-beat 0 of a subcarrier waits, since beats 1 to 9 go to the slot of beat 0.
+an antenna mask. A beat 0 on chain in is accepted when its slot is free, or
+holds the same index and its R/z is not complete. A row is accepted when its
+slot is free, or holds the same index and fewer than eight antenna bits are
+set. Otherwise the beat or row waits until the slot is freed. A beat 0 that
+finds its index with R/z complete, and a row that finds its index with all
+eight antennas in, belong to the next subcarrier of that index. On chain in
+only beat 0 of a subcarrier waits, since beats 1 to 9 go to the slot of
+beat 0. The rule holds for beats and rows in consecutive cycles as well.
 Each input holds up to three beats or rows in its port registers, and its
 ready is registered and falls only when they could otherwise overflow, so a
 source may send up to two beats or rows after the one that waits before ready
@@ -140,7 +145,9 @@ falls. They are held in the port registers, not dropped, and are accepted in
 order once the slot is freed. No order of indices is required, so restarting
 the index at every OFDM symbol and wrapping from 2,047 to 0 are ordinary
 traffic. Both streams must carry the same sequence of indices; then neither
-can wait for the other in a cycle, and the table cannot deadlock.
+can wait for the other in a cycle, and the table cannot deadlock. Rows of
+different subcarriers may interleave. Rows are accepted in order, so a row
+that waits for its slot holds back those behind it.
 
 A slot is complete when its R/z is complete and all eight antenna bits are
 set (in head mode, when all eight antenna bits are set). Complete slots are
@@ -153,10 +160,20 @@ freed once its 13 words have been read. Chain out keeps dispatch order.
 
    * - case
      - outcome
-   * - a row for an antenna already in the slot
+   * - a row for an antenna already in the slot, while fewer than eight
+       antenna bits are set
      - the row replaces the earlier one, and DUP_ROWS counts it
+   * - a row for a slot that holds its index with all eight antennas
+     - the row is the first of the next subcarrier of that index and waits
+       until the slot is freed. DUP_ROWS does not count it. If the streams
+       bring no further subcarrier of that index, its slot stays partial as
+       when a stream skips an index.
+   * - beat 0 for a slot that holds its index with R/z complete
+     - the beat is the first of the next subcarrier of that index and waits
+       until the slot is freed
    * - ``chain_in_last`` before beat 9
-     - the subcarrier's R/z is complete, words not sent keep stale data, and
+     - the subcarrier's R/z is complete, words not sent keep stale data, the
+       128 bits after a ``last`` on beat 0, 2, 4, 6 or 8 are undefined, and
        FORMAT_ERRORS counts it
    * - beat 9 without ``chain_in_last``
      - R/z is complete at beat 9, later beats up to and including the next
@@ -191,7 +208,8 @@ the same subcarrier.
 A flush frees every slot, drops the beats and rows held in the port
 registers and stops the node. Subcarriers already dispatched to tiles
 complete and leave on chain out. START and FLUSH written together act as a
-flush followed by a start.
+flush followed by a start. Discarded beats and rows are counted in no
+counter.
 
 Head mode
 ---------
@@ -228,12 +246,19 @@ address  name           access  reset      fields
 0x020    OUT_COUNT      RO      0          subcarriers sent on chain out
 =======  =============  ======  =========  =====================================
 
+Bits outside the fields read 0 and ignore writes. CONFIG_VALID is 1 once the
+core has received a configuration since its reset, and both readies stay low
+until then. After a core reset software polls CONFIG_VALID. CHAIN_BLOCKED is
+1 while a chain in beat 0 waits for its slot, and EST_BLOCKED while an
+estimator row does.
+
 The counters live in the core domain, are 32 bits and wrap. A read returns
 the most recent snapshot that the core has sent, which is at most 64 clk
 cycles old. STATUS bits 0 to 3 come from the same snapshot. After a fabric
 reset they read their reset values until the first snapshot arrives, at most
 8 hclk cycles after ``hresetn`` rises, and that snapshot is taken after the
-reset, so it too is at most 64 clk cycles old. CORE_RESET is
+reset, so it too is at most 64 clk cycles old. The bounds in clk and hclk
+cycles hold at the rated periods, clk 709 ps and hclk 2.0 ns. CORE_RESET is
 high while the core is in reset as seen from hclk, and PENDING while a
 configuration or command transfer to the core has not been acknowledged.
 
@@ -249,8 +274,9 @@ subcarriers already in the tiles leave and are counted as usual.
 A write to CTRL, HEAD_D or CMD starts a transfer of the whole configuration
 (HEAD, d) and the commands to the core. A write during a transfer is merged
 into the next one: the configuration sent is the newest, and commands are
-kept until sent. A read in the data phase of a write to the same register
-returns the new value.
+kept until sent. Commands that reach one transfer act together, FLUSH before
+START, whatever order they were written in. A read in the data phase of a
+write to the same register returns the new value.
 
 Counter clear
 -------------
@@ -263,8 +289,12 @@ edge at which the core takes the transfer, the same edge at which START or
 FLUSH changes RUNNING, so every snapshot shows either the state from before
 the transfer, counts included, or the state from after it.
 
-A counter increments a few clk edges after its event is seen at the ports,
-since the event passes the port and pipeline registers first. SAT_COUNT's
+A counter increments after its event is seen at the ports, since the event
+passes the port and pipeline registers first. For a beat or row that does not
+wait for its slot, OUT_COUNT increments at the first clk edge after the edge
+that takes beat 9 on chain out, FORMAT_ERRORS at the third after the edge that
+takes the beat, and DUP_ROWS at the sixth after the edge that takes the row.
+SAT_COUNT's
 event is a result leaving its tile (Register map), which chain out can show
 much later. The edge of the clear cannot be seen at the ports either, so an
 event within a few clk cycles of the clear may or may not be counted. Every
@@ -340,15 +370,23 @@ the core has received the configuration again, ``chain_in_ready`` and
 ``est_ready`` are low. The reset reaches the inputs through the synchronizer
 and the reset distribution, so ready goes low at the fifth clk edge after
 ``rst_n`` falls, and beats and rows taken until then are dropped with the
-table. The fabric side sends the configuration again as soon as it sees the
-core leave reset, and the node is then stopped until START.
+table. ``chain_out_valid`` is low from the same edge. The fabric side sends
+the configuration again as soon as it sees the core leave reset, and the node
+is then stopped until START. START, FLUSH and CLEAR written while the core is
+in reset are kept and sent with the configuration when it leaves reset, so a
+START written then runs the node at once. One whose transfer is in flight
+when the core reset begins is dropped.
 
 A fabric reset (``hresetn`` alone) returns every register to its reset value
 and ends any transfer in flight. The core side clears its end of the
-transfer, keeps its state and waits for the configuration, which the fabric
-side sends once it leaves reset (with the reset values). The core keeps
-running. The first AHB transfer in the cycle after ``hresetn`` rises is
-accepted.
+transfer and keeps its state, its configuration included, and the core keeps
+running. CTRL and HEAD_D then read 0 while the core goes on with the HEAD and
+d that it had. Nothing is sent to the core until software writes CTRL,
+HEAD_D or CMD, and that transfer carries all the registers, so from then on
+the registers and the core agree again. A core that has no configuration
+(CONFIG_VALID clear in the first snapshot after the reset) is sent the
+registers' values without a write. The first AHB transfer in the cycle after
+``hresetn`` rises is accepted.
 
 The two resets together act as both. No port accepts a transfer while the
 logic behind it is in reset.
