@@ -933,13 +933,52 @@ now rebuilds byte for byte. Release 1.0's and 2.0's GDS written before the
 change equal the new ones by XOR on every layer, and differ only in the time
 fields of those records (run gds_xor_01).
 
-Next release
-~~~~~~~~~~~~
+Releases 1.2 and 2.2
+--------------------
 
-The next release after 2.1 is a metal-only change on 2.1's final database,
-with its own configuration. Its ``[frozen]`` table keeps the base layers, the
-pins and the outline, and its stage repairs with spares alone, swaps no cell
-and leaves the fill in place.
+Releases 1.2 (ten tiles) and 2.2 (sixteen tiles) mend two faults at the
+node's ports. Both keep the function of releases 1.1 and 2.1 otherwise, and
+the tile, memories, ports, pin positions, outlines and locked limits.
+
+Recurring index. The table's lookup answers "same index" only while the slot
+can still take the beat or row. A beat 0 whose slot holds its index with
+R/z complete, or a row whose slot holds its index with all eight antennas,
+belongs to the next subcarrier of that index and waits until the slot is
+freed (interface specification, section Alignment of the two streams). The
+lookup reads the registered table, which lags the decision by two cycles, so
+the R/z flags and antenna bits of those two cycles are carried beside the
+view of each candidate head. For the chain side these are two flags, the R/z
+update recorded a cycle ago and the one decided in the cycle before the
+decision. For the estimator side they are two antenna masks of eight bits,
+both cleared where the slot was freed. At the decision the slot's mask from
+the table is joined with both, and its R/z flag likewise, and either one
+that completes the slot turns "same" into "taken". The decision gains one
+gate level beside the index compare.
+
+Fabric reset. The fabric side no longer sends its reset values to a running
+core. It sends the configuration when software writes CTRL, HEAD_D or CMD,
+when it sees the core leave reset, and when the first status snapshot after
+its own reset shows CONFIG_VALID clear, which covers a core that lost its
+configuration transfer to the reset or left its reset while the fabric side
+was in its own. ``first_snapshot`` marks that first snapshot, and
+``core_active_q`` leaves reset high, so that a core already running is not
+taken for one that has just left reset.
+
+Layout. The repair adds about 950 cells and 46 registers to the table's
+decision path and the fabric side (synthesis of release 2.2 against 2.1),
+which the spares of revision 2.1 cannot carry within 709 ps: the table's
+decision lies between the spine clusters, which hold 30 gates and 4 flops
+each. Both releases are therefore laid out again from RTL with the stage
+scripts and settings of their predecessors, release 1.2 with those of
+release 1.0 (``flow/node/r12.mk``, targets ``r12-*``) and release 2.2 with
+those of revision 2.1, spares included (``flow/node16/r22.mk``, targets
+``r22-*``). The RTL is release 1.1's, with ``eco/counter_clear`` and then
+``eco/alignment_reset`` applied to a copy, and the tile count of
+``flow/node16/tiles.patch`` for release 2.2. Each has its own sign-off
+configuration with the locked limits of its outline
+(``signoff/qrd_node_r12.toml``, ``signoff/qrd_node16_r22.toml``), design file
+and build folder. ECO 1's layout scripts are no longer run, since release
+1.2 carries the counter clear in its RTL.
 
 ECO stage
 ---------
@@ -1041,5 +1080,13 @@ the node runs                  and empties the window, so software could not
 (``qrd_node_csr``,             measure error and saturation rates over an
 ``qrd_node_core_ctl``), made   interval while traffic runs (release 1.1).
 as ECO 1 on the frozen layout
+A beat 0 or row waits while    The node lost or corrupted subcarriers on
+its slot holds its index with  traffic that the interface allows: an index
+R/z complete or eight          that recurs while its earlier subcarrier is
+antennas (``qrd_node_table``)  still in the window overwrote it, and a fabric
+and a fabric reset sends       reset in head mode set HEAD and d to zero in
+nothing to a configured core   the running core (bench runs
+(``qrd_node_csr``), laid out   ``recurring_index`` and ``fabric_reset_head``,
+again as releases 1.2 and 2.2  releases 1.2 and 2.2).
 =============================  ==============================================
 
