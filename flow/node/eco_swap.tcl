@@ -43,6 +43,39 @@ if {$swapped} {
   report_worst_slack -max -digits 1
   report_tns -digits 1
 }
+
+# slew at SS by threshold swaps
+# a pin over its slew limit takes the SLVT flavour of its net's driver, which
+# shares the footprint, so again no wire moves
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set swapped 0
+foreach line [split $slew_report "\n"] {
+  if {[string first VIOLATED $line] < 0} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    error "slew report line not read: $line"
+  }
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast_name]} {
+      $inst swapMaster [[ord::get_db] findMaster $fast_name]
+      puts "slew at $pin_name: [$inst getName] $master to $fast_name"
+      incr swapped
+    }
+  }
+}
+puts "drivers swapped to SLVT for slew: $swapped"
+if {$swapped} {
+  report_check_types -max_slew -violators
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
