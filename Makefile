@@ -22,34 +22,35 @@ export FLOW_HOME
 -include flow/checks/gds_xor.mk
 -include flow/flat/flat.mk
 -include flow/ci.mk
--include eco/counter_clear/eco.mk
 -include flow/node16/node16.mk
 -include flow/node16/r21.mk
+-include flow/node/r12.mk
+-include flow/node16/r22.mk
 
 SIGNOFF_JOBS ?= 4
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: all model ci ci-model ci-layout ci-function ci-function-tile ci-function-node ci-function-eco1 ci-function-node16 ci-function-r21 ci-tile \
-  ci-node ci-node16 ci-r21 ci-eco1 signoff signoff-tile signoff-node signoff-eco1 signoff-node16 signoff-r21 release \
-  release-tile release-node release-eco1 release-node16 release-r21 views clean
+.PHONY: all model ci ci-model ci-layout ci-function ci-function-tile ci-function-node ci-function-node16 ci-function-r21 \
+  ci-function-r12 ci-function-r22 ci-tile ci-node ci-node16 ci-r21 ci-r12 ci-r22 signoff signoff-tile signoff-node \
+  signoff-node16 signoff-r21 signoff-r12 signoff-r22 releases-rebuild release release-tile release-node release-node16 \
+  release-r21 release-r12 release-r22 views clean
 
-all: model tile-route node-route eco1-route node16-route r21-route
+all: model tile-route r12-route r22-route
 
 model: model-test model-vectors-check schedule-model
 
 # the test command of the repository: the function runs go beside the
-# layouts, the ten-tile node's and revision 2.1's flows follow the tile's
-# views side by side, and the ECO follows the ten-tile node's layout
+# layouts, and the flows of releases 1.2 and 2.2 follow the tile's views side
+# by side
 ci: ci-model
-	$(MAKE) -j 5 ci-function-tile ci-function-node ci-function-eco1 ci-function-r21 ci-layout
+	$(MAKE) -j 4 ci-function-tile ci-function-r12 ci-function-r22 ci-layout
 
 ci-layout: ci-tile
-	$(MAKE) -j 2 ci-node ci-r21
-	$(MAKE) ci-eco1
+	$(MAKE) -j 2 ci-r12 ci-r22
 
 ci-model: model-test model-vectors-check schedule-model pick-model pick-model-negative prove-stage prove-stage-negative
 
-ci-function: ci-function-tile ci-function-node
+ci-function: ci-function-tile ci-function-r12
 
 ci-function-tile:
 	mkdir -p $(CI_BUILD)
@@ -71,10 +72,15 @@ ci-function-r21: node16-sources
 	signoff run $(R21_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/r21-function > $(CI_BUILD)/r21-function.log 2>&1 || { tail -30 $(CI_BUILD)/r21-function.log; exit 1; }
 	tail -3 $(CI_BUILD)/r21-function.log
 
-ci-function-eco1: eco1-sources
+ci-function-r12: r12-sources
 	mkdir -p $(CI_BUILD)
-	signoff run signoff/qrd_node_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_BUILD)/eco1-function > $(CI_BUILD)/eco1-function.log 2>&1 || { tail -30 $(CI_BUILD)/eco1-function.log; exit 1; }
-	tail -3 $(CI_BUILD)/eco1-function.log
+	signoff run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/r12-function > $(CI_BUILD)/r12-function.log 2>&1 || { tail -30 $(CI_BUILD)/r12-function.log; exit 1; }
+	tail -3 $(CI_BUILD)/r12-function.log
+
+ci-function-r22: r22-sources
+	mkdir -p $(CI_BUILD)
+	signoff run $(R22_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/r22-function > $(CI_BUILD)/r22-function.log 2>&1 || { tail -30 $(CI_BUILD)/r22-function.log; exit 1; }
+	tail -3 $(CI_BUILD)/r22-function.log
 
 ci-tile:
 	$(MAKE) -j 1 tile-route tile-views tile-early floorplan-check-tile scan-shift-tile flow-gate-tile flow-gate-negative equiv-tile
@@ -83,9 +89,6 @@ ci-node:
 	$(MAKE) -j 1 node-route node-early floorplan-check-node floorplan-check-negative bumps-check-node bumps-check-node-negative \
 	  xcheck-node scan-shift-node scan-shift-node-negative flow-gate-node flow-gate-node-negative \
 	  flat-timing flat-timing-negative equiv-node
-
-ci-eco1:
-	$(MAKE) -j 1 eco1-edit equiv-eco1
 
 ci-node16:
 	$(MAKE) -j 1 node16-route node16-early node16-floorplan-check node16-floorplan-check-negative node16-bumps-check \
@@ -97,29 +100,34 @@ ci-r21:
 	  r21-bumps-check-negative r21-xcheck r21-scan-shift r21-scan-shift-negative r21-flow-gate \
 	  r21-flow-gate-negative r21-flat-timing r21-flat-timing-negative spares-check spares-check-negative equiv-r21
 
-# full sign-off of every level, the ECO and revision 2.1, outside CI. the
-# node layouts go side by side after the tile's sign-off, release 2.0's among
-# them, which is rebuilt to be compared and not signed off again. the node
-# sign-offs then run one at a time with more jobs each. two of them side by
-# side ran out of the machine's 48 GB, with a main process of 13 to 15 GB
-# each and proofs of up to 7 GB beside it. the last step compares every
-# release's DEF and GDS with the committed checksums.
+ci-r12:
+	$(MAKE) -j 1 r12-route r12-early r12-floorplan-check r12-floorplan-check-negative r12-bumps-check \
+	  r12-bumps-check-negative r12-xcheck r12-scan-shift r12-scan-shift-negative r12-flow-gate \
+	  r12-flow-gate-negative r12-flat-timing r12-flat-timing-negative equiv-r12
+
+ci-r22:
+	$(MAKE) -j 1 r22-route r22-early r22-floorplan-check r22-floorplan-check-negative r22-bumps-check \
+	  r22-bumps-check-negative r22-xcheck r22-scan-shift r22-scan-shift-negative r22-flow-gate \
+	  r22-flow-gate-negative r22-flat-timing r22-flat-timing-negative r22-spares-check r22-spares-check-negative equiv-r22
+
+# full sign-off of the tile and of releases 1.2 and 2.2, outside CI. the two
+# node layouts go side by side after the tile's sign-off, and their sign-offs
+# then run one at a time with more jobs each. two of them side by side ran
+# out of the machine's 48 GB, with a main process of 13 to 15 GB each and
+# proofs of up to 7 GB beside it. the earlier releases are then rebuilt and
+# every release's DEF and GDS compared with the committed checksums.
 SIGNOFF_NODE_JOBS ?= 12
 signoff: signoff-tile
-	$(MAKE) -j 2 node-gds eco1-gds
-	$(MAKE) -j 2 node16-gds r21-gds
-	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-eco1
-	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-r21
+	$(MAKE) -j 2 r12-gds r22-gds
+	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-r12
+	$(MAKE) -j 1 SIGNOFF_JOBS=$(SIGNOFF_NODE_JOBS) signoff-r22
+	$(MAKE) releases-rebuild
 	$(MAKE) release-sums-check
 
 signoff-tile: tile-signoff scan-shift-tile floorplan-check-tile
 
 signoff-node: node-signoff floorplan-check-node bumps-check-node xcheck-node scan-shift-node flat-timing \
   liberty-check-node
-
-# release 1.1 is signed off on the ECO's layout, after the frozen node
-signoff-eco1: signoff-node
-	$(MAKE) eco1-signoff eco1-checks equiv-eco1
 
 signoff-node16: node16-sources
 	$(MAKE) node16-gds
@@ -129,11 +137,25 @@ signoff-r21: node16-sources
 	$(MAKE) r21-gds
 	$(MAKE) r21-signoff r21-checks equiv-r21
 
+signoff-r12: r12-sources
+	$(MAKE) r12-gds
+	$(MAKE) r12-signoff r12-checks equiv-r12
+
+signoff-r22: r22-sources
+	$(MAKE) r22-gds
+	$(MAKE) r22-signoff r22-checks equiv-r22
+
+# layouts of releases 1.0, 2.0 and 2.1, whose scripts releases 1.2 and 2.2
+# still run; release 1.1's ECO is rebuilt at the commit that the README names
+releases-rebuild:
+	$(MAKE) -j 2 node-gds node16-gds
+	$(MAKE) r21-gds
+
 # checksums of every release's final DEF and GDS
 # release-sums writes them from the current builds, once a release is
 # signed off; release-sums-check fails on any file that differs or is missing
 RELEASE_SUMS := runs/releases.sha256
-RELEASE_LEVELS := qrd_tile qrd_node qrd_node_eco1 qrd_node16 qrd_node16_r21
+RELEASE_LEVELS := qrd_tile qrd_node qrd_node16 qrd_node16_r21 qrd_node_r12 qrd_node16_r22
 
 .PHONY: release-sums release-sums-check
 release-sums:
@@ -156,7 +178,7 @@ release-sums-check-negative:
 	  else grep -m 1 -i -e failed -e improperly $(BUILD)/checks/releases_changed.log; echo "release sums: the changed checksum is caught"; fi
 
 # the release bars on the layouts that make signoff builds
-release: release-tile release-node release-eco1 release-r21
+release: release-tile release-r12 release-r22
 
 release-tile: $(TILE_BUILD)/final.gds $(TILE_VIEW_FILES)
 	signoff run signoff/qrd_tile.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-tile
@@ -164,18 +186,20 @@ release-tile: $(TILE_BUILD)/final.gds $(TILE_VIEW_FILES)
 release-node: $(NODE_BUILD)/final.gds
 	signoff run signoff/qrd_node.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node
 
-release-eco1: $(ECO1_BUILD)/final.gds
-	signoff run signoff/qrd_node_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-eco1
-
 release-node16: node16-sources
 	signoff run $(NODE16_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node16
 
 release-r21: node16-sources
 	signoff run $(R21_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node16-r21
 
-# hand-off views of release 1.1, from the ECO's layout, and of the derivative
-# at releases 2.0 and 2.1
-views: eco1-views node16-views r21-views
+release-r12: r12-sources
+	signoff run $(R12_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node-r12
+
+release-r22: r22-sources
+	signoff run $(R22_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release-node16-r22
+
+# hand-off views of releases 1.2 and 2.2
+views: r12-views r22-views
 
 clean:
 	rm -rf $(BUILD)/*
