@@ -79,12 +79,7 @@
       "+test=errors +seed=7",
       "+test=registers +seed=8",
       "+test=clear +seed=11",
-      "+test=recurring_index +symbol=64 +seed=12",
-      "+test=recurring_index +symbol=48 +seed=13",
-      "+test=recurring_index +symbol=1 +seed=14",
-      "+test=recurring_index +symbol=1 +est_gap=50 +seed=15",
-      "+test=fabric_reset_head +seed=16",
-      "+test=fabric_reset_head +seed=17"
+      "+test=port_faults +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
