@@ -1,42 +1,94 @@
+--- a/rtl/node/qrd_node.sv
++++ b/rtl/node/qrd_node.sv
+@@ -64,7 +64,7 @@
+   logic [18:0]  config_data;
+   logic         config_ack;
+   logic         status_request;
+-  logic [131:0] status_data;
++  logic [147:0] status_data;
+   logic         status_ack;
+ 
+   // chain in
+--- a/rtl/node/qrd_node_core_ctl.sv
++++ b/rtl/node/qrd_node_core_ctl.sv
+@@ -8,7 +8,7 @@
+   output logic         config_ack,
+ 
+   output logic         status_request,
+-  output logic [131:0] status_data,
++  output logic [147:0] status_data,
+   input  logic         status_ack,
+ 
+   input  logic         format_error,
+@@ -135,7 +135,7 @@
+ 
+   always_ff @(posedge clk) begin
+     if (reset_n && fabric_active && !status_request && !status_ack_seen) begin
+-      status_data <= {est_blocked, chain_blocked, config_valid, running,
++      status_data <= {head_d, head_mode, est_blocked, chain_blocked, config_valid, running,
+                       out_count, dup_rows, format_errors, sat_count};
+     end
+   end
 --- a/rtl/node/qrd_node_csr.sv
 +++ b/rtl/node/qrd_node_csr.sv
-@@ -42,6 +42,7 @@
+@@ -18,7 +18,7 @@
+   input  logic         config_ack,
+ 
+   input  logic         status_request,
+-  input  logic [131:0] status_data,
++  input  logic [147:0] status_data,
+   output logic         status_ack
+ );
+ 
+@@ -42,6 +42,9 @@
    logic         flush_pending;
    logic         clear_pending;
    logic         send_pending;
 +  logic         first_snapshot;
++  logic         ctrl_written;
++  logic         head_d_written;
  
    logic         core_active;
    logic         core_active_q;
-@@ -52,6 +53,8 @@
+@@ -52,6 +55,9 @@
    logic         load;
    logic         write;
    logic         config_write;
 +  logic         snapshot_take;
-+  logic         unconfigured;
++  logic         restore;
++  logic         resend;
    logic [131:0] snapshot;
  
    qrd_sync u_core_sync (
-@@ -90,6 +93,12 @@
+@@ -90,9 +96,18 @@
    assign config_write = write & ((data_address == ADDRESS_CTRL) | (data_address == ADDRESS_HEAD_D) | (data_address == ADDRESS_CMD));
    assign core_left_reset = core_active & ~core_active_q;
  
-+  // a fabric reset leaves a running core with its configuration, and only a
-+  // core that has none, as the first snapshot after the reset shows, is sent
-+  // the registers' values without a write
++  // the first snapshot after a fabric reset settles the configuration. a
++  // running core keeps its own, and CTRL and HEAD_D take it back unless
++  // written since, so that no later transfer changes a running core's HEAD
++  // or d. a core that is stopped, or has none, is sent the registers. the
++  // transfers of earlier writes wait for that snapshot.
 +  assign snapshot_take = status_request_seen & ~status_ack;
-+  assign unconfigured = first_snapshot & snapshot_take & ~status_data[129];
++  assign restore = first_snapshot & snapshot_take & status_data[128];
++  assign resend = first_snapshot & snapshot_take & ~status_data[128];
 +
    // a transfer is loaded only when the last one has fully returned to idle
    assign idle = ~config_request & ~ack_seen;
-   assign load = idle & send_pending & core_active;
-@@ -101,11 +110,13 @@
+-  assign load = idle & send_pending & core_active;
++  assign load = idle & send_pending & core_active & ~first_snapshot;
+ 
+   always_ff @(posedge hclk) begin
+     if (!hresetn) begin
+@@ -101,21 +116,31 @@
        start_pending <= 1'b0;
        flush_pending <= 1'b0;
        clear_pending <= 1'b0;
 -      send_pending <= 1'b1;
 +      send_pending <= 1'b0;
 +      first_snapshot <= 1'b1;
++      ctrl_written <= 1'b0;
++      head_d_written <= 1'b0;
        config_request <= 1'b0;
 -      core_active_q <= 1'b0;
 +      core_active_q <= 1'b1;
@@ -45,16 +97,33 @@
 +      first_snapshot <= first_snapshot & ~snapshot_take;
        if (write && data_address == ADDRESS_CTRL) begin
          ctrl_head <= ahb_hwdata[0];
++        ctrl_written <= 1'b1;
++      end else if (restore && !ctrl_written) begin
++        ctrl_head <= status_data[132];
        end
-@@ -115,7 +126,7 @@
+       if (write && data_address == ADDRESS_HEAD_D) begin
+         head_d <= ahb_hwdata[14:0];
++        head_d_written <= 1'b1;
++      end else if (restore && !head_d_written) begin
++        head_d <= status_data[147:133];
+       end
        start_pending <= (start_pending & ~load) | (write & (data_address == ADDRESS_CMD) & ahb_hwdata[0]);
        flush_pending <= (flush_pending & ~load) | (write & (data_address == ADDRESS_CMD) & ahb_hwdata[1]);
        clear_pending <= (clear_pending & ~load) | (write & (data_address == ADDRESS_CMD) & ahb_hwdata[2]);
 -      send_pending <= (send_pending & ~load) | config_write | core_left_reset;
-+      send_pending <= (send_pending & ~load) | config_write | core_left_reset | unconfigured;
++      send_pending <= (send_pending & ~load) | config_write | core_left_reset | resend;
        if (!core_active) begin
          config_request <= 1'b0;
        end else if (load) begin
+@@ -141,7 +166,7 @@
+     end else begin
+       if (status_request_seen && !status_ack) begin
+         status_ack <= 1'b1;
+-        snapshot <= status_data;
++        snapshot <= status_data[131:0];
+       end else if (!status_request_seen) begin
+         status_ack <= 1'b0;
+       end
 --- a/rtl/node/qrd_node_table.sv
 +++ b/rtl/node/qrd_node_table.sv
 @@ -95,6 +95,18 @@
