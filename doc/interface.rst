@@ -144,10 +144,12 @@ source may send up to two beats or rows after the one that waits before ready
 falls. They are held in the port registers, not dropped, and are accepted in
 order once the slot is freed. No order of indices is required, so restarting
 the index at every OFDM symbol and wrapping from 2,047 to 0 are ordinary
-traffic. Both streams must carry the same sequence of indices; then neither
-can wait for the other in a cycle, and the table cannot deadlock. Rows of
-different subcarriers may interleave. Rows are accepted in order, so a row
-that waits for its slot holds back those behind it.
+traffic. Both streams must carry the same sequence of indices, and all rows
+of a subcarrier must come before any row of a later subcarrier with the same
+slot; then neither stream can wait for the other in a cycle, and the table
+cannot deadlock. Rows of subcarriers with different slots may interleave.
+Rows are accepted in order, so a row that waits for its slot holds back those
+behind it.
 
 A slot is complete when its R/z is complete and all eight antenna bits are
 set (in head mode, when all eight antenna bits are set). Complete slots are
@@ -181,9 +183,12 @@ freed once its 13 words have been read. Chain out keeps dispatch order.
    * - index changes inside a subcarrier
      - ignored: beats 1 to 9 go to the slot of beat 0
    * - a stream skips an index
-     - the partial slot stays; both streams stall when they reach an index 64
-       later; STATUS shows the stall, and software stops both sources and
-       flushes
+     - the partial slot stays. When a different index with the same slot
+       comes next, both streams stall there, STATUS shows the stall, and
+       software stops both sources and flushes. When the same index comes
+       next, its beats or rows join the partial slot, and that index stays
+       one subcarrier out of step, with wrong results and no stall, until a
+       flush
    * - chain in and estimator write one slot in one cycle
      - both are accepted in the same cycle; the slot's flags take both updates
    * - chain in and estimator claim one free slot for different indices in
@@ -290,8 +295,8 @@ FLUSH changes RUNNING, so every snapshot shows either the state from before
 the transfer, counts included, or the state from after it.
 
 A counter increments after its event is seen at the ports, since the event
-passes the port and pipeline registers first. For a beat or row that does not
-wait for its slot, OUT_COUNT increments at the first clk edge after the edge
+passes the port and pipeline registers first. For a beat or row that neither
+waits for its slot nor is held behind one that waits, OUT_COUNT increments at the first clk edge after the edge
 that takes beat 9 on chain out, FORMAT_ERRORS at the third after the edge that
 takes the beat, and DUP_ROWS at the sixth after the edge that takes the row.
 SAT_COUNT's
@@ -380,13 +385,16 @@ when the core reset begins is dropped.
 A fabric reset (``hresetn`` alone) returns every register to its reset value
 and ends any transfer in flight. The core side clears its end of the
 transfer and keeps its state, its configuration included, and the core keeps
-running. CTRL and HEAD_D then read 0 while the core goes on with the HEAD and
-d that it had. Nothing is sent to the core until software writes CTRL,
-HEAD_D or CMD, and that transfer carries all the registers, so from then on
-the registers and the core agree again. A core that has no configuration
-(CONFIG_VALID clear in the first snapshot after the reset) is sent the
-registers' values without a write. The first AHB transfer in the cycle after
-``hresetn`` rises is accepted.
+running. The first status snapshot after the reset settles the
+configuration. If the node is running, CTRL and HEAD_D take the core's HEAD
+and d from it, except a register written since the reset, which keeps the
+written value, and nothing is sent. If the node is stopped, or the core has
+no configuration, the registers are sent to the core as after a core reset.
+From then on CTRL and HEAD_D read the configuration that the core uses.
+Until then they read 0, and a transfer that a write starts waits for the
+snapshot, so that it carries the written registers and the core's values of
+the others. The first AHB transfer in the cycle after ``hresetn`` rises is
+accepted.
 
 The two resets together act as both. No port accepts a transfer while the
 logic behind it is in reset.

@@ -949,20 +949,25 @@ lookup reads the registered table, which lags the decision by two cycles, so
 the R/z flags and antenna bits of those two cycles are carried beside the
 view of each candidate head. For the chain side these are two flags, the R/z
 update recorded a cycle ago and the one decided in the cycle before the
-decision. For the estimator side they are two antenna masks of eight bits,
-both cleared where the slot was freed. At the decision the slot's mask from
+decision. For the estimator side they are two antenna masks of eight bits.
+The older flag and mask are cleared where the slot was freed in their cycle,
+and a free in the cycle before the decision makes the slot free for it
+anyway. At the decision the slot's mask from
 the table is joined with both, and its R/z flag likewise, and either one
 that completes the slot turns "same" into "taken". The decision gains one
 gate level beside the index compare.
 
 Fabric reset. The fabric side no longer sends its reset values to a running
-core. It sends the configuration when software writes CTRL, HEAD_D or CMD,
-when it sees the core leave reset, and when the first status snapshot after
-its own reset shows CONFIG_VALID clear, which covers a core that lost its
-configuration transfer to the reset or left its reset while the fabric side
-was in its own. ``first_snapshot`` marks that first snapshot, and
-``core_active_q`` leaves reset high, so that a core already running is not
-taken for one that has just left reset.
+core. The status snapshot carries the core's HEAD and d beside its flags,
+and the first snapshot after a fabric reset (``first_snapshot``) settles the
+configuration. If RUNNING is set, CTRL and HEAD_D take HEAD and d back,
+except a register written since the reset, and nothing is sent, so the
+registers read what the core uses and a later write sends it unchanged. If
+RUNNING is clear, the registers are sent, which covers a stopped node, a
+core that lost its configuration transfer to the reset and a core that left
+its reset while the fabric side was in its own. Transfers of writes made
+before that snapshot wait for it. ``core_active_q`` leaves reset high, so
+that a core already running is not taken for one that has just left reset.
 
 Layout. The repair adds about 950 cells and 46 registers to the table's
 decision path and the fabric side (synthesis of release 2.2 against 2.1),
