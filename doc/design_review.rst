@@ -17,7 +17,11 @@ the derivative's architecture. The layout figures that cover them are from
 run node16_route_01. Rows S1 to S5 come from a review of the plan of
 revision 2.1 (spare cells, even scan chains and a reproducible GDS) before
 its layout, and rows S6 to S9 from its first layout trials (run
-r21_route_01).
+r21_route_01). Rows P1 to P5 come from a review of the repair of releases
+1.2 and 2.2 (plan, section Releases 1.2 and 2.2), its RTL and the interface
+specification's new text, before the layouts were signed off. The reviewer
+worked the cases in a directed bench of their own against the patched RTL,
+and checked that the same bench fails on release 1.1's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -435,3 +439,54 @@ r21_route_01).
      - Slots are found beside each bank row and stacked, and the open places
        take a cluster of their own.
      - spare report, reach of the own cells
+   * - P1
+     - With CTRL and HEAD_D left at 0 after a fabric reset, the first later
+       write of CTRL, HEAD_D or CMD (a CLEAR, say) sent HEAD = 0 and d = 0 to
+       a node running in head mode. The 20 subcarriers in the table came out
+       wrong and the next 22 never completed. No order of writes could
+       restore HEAD and d without a transfer that carried only one of them.
+     - high
+     - The status snapshot carries HEAD and d. The first snapshot after a
+       fabric reset gives them back to CTRL and HEAD_D when the node runs,
+       except a register written since, and transfers of earlier writes wait
+       for it. A stopped node is sent the registers, as the locked reset run
+       expects.
+     - bench run ``port_faults``, cases 5 and 6; the locked ``reset`` run
+   * - P2
+     - "Rows of different subcarriers may interleave" is false for two
+       subcarriers with one slot. A row of the later one that arrives while
+       the earlier one has fewer than eight antennas replaces one of its rows
+       (same index), or waits and holds back the earlier one's remaining
+       rows for good (indices 64 apart).
+     - medium
+     - The interface specification allows interleaving only between
+       subcarriers with different slots, and states it as a condition of the
+       streams. The RTL is unchanged; release 1.1 behaves the same way.
+     - interface specification, Alignment of the two streams
+   * - P3
+     - "A stream skips an index" said both streams stall 64 indices later.
+       With a recurring index the next subcarrier of that index joins the
+       partial slot instead, and the index stays one subcarrier out of step
+       with wrong results and no stall.
+     - medium
+     - The case table states both outcomes. The node cannot tell which
+       stream skipped, so the RTL is unchanged.
+     - interface specification, Alignment of the two streams
+   * - P4
+     - The counter latencies were stated for a beat or row that does not
+       wait for its slot. A beat or row held behind one that waits is late
+       by the wait.
+     - low
+     - The latencies hold for a beat or row that neither waits nor is held
+       behind one that waits.
+     - interface specification, Counter clear
+   * - P5
+     - When the core leaves reset within a few clk cycles of the end of a
+       fabric reset, both the core-left-reset path and the first snapshot
+       ask for a transfer, and the core takes two. The second carries the
+       same registers and no command.
+     - low
+     - None needed; the specification says the registers are sent, not how
+       often.
+     - the locked ``reset`` run (both resets in each order)
+
