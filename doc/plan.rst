@@ -969,8 +969,9 @@ its reset while the fabric side was in its own. Transfers of writes made
 before that snapshot wait for it. ``core_active_q`` leaves reset high, so
 that a core already running is not taken for one that has just left reset.
 
-Layout. The repair adds about 950 cells and 46 registers to the table's
-decision path and the fabric side (synthesis of release 2.2 against 2.1),
+Layout. The repair adds about 960 cells, 64 of them registers, to the
+table's decision path, the status snapshot and the fabric side (synthesis of
+release 2.2 against 2.1),
 which the spares of revision 2.1 cannot carry within 709 ps: the table's
 decision lies between the spine clusters, which hold 30 gates and 4 flops
 each. Both releases are therefore laid out again from RTL with the stage
