@@ -82,7 +82,7 @@
      if (out_ready_left == 0) begin
        out_ready_high = !out_ready_high;
        if (out_ready_high) out_ready_left = 1 + (chance(30) ? draw(150) : draw(12));
-@@ -1559,6 +1599,173 @@
+@@ -1559,6 +1599,218 @@
      start_node();
    endtask
  
@@ -138,16 +138,45 @@
 +  endtask
 +
 +  // Head mode with a random d, chain in idle and the rows of 30 subcarriers,
-+  // then a fabric reset with no register written after it, and the rows of
-+  // 100 more. The core must keep its configuration while CTRL and HEAD_D read
-+  // their reset values. CTRL is read back to back from the first cycle after
-+  // the reset.
++  // then a fabric reset and the rows of 100 more. The core keeps running,
++  // and its first status snapshot after the reset gives CTRL and HEAD_D back
++  // its HEAD and d. With release_write, CTRL is written in the first cycle
++  // after the reset, so that its transfer waits for the snapshot and must
++  // carry the restored d. Otherwise CTRL is read back to back from the first
++  // cycle after the reset, then written with its own value while rows are
++  // still taken, as software does after a reset.
 +  localparam int HEAD_RESET_DELAY = 800;
 +  localparam int HEAD_RESET_BEFORE = 30;
 +  localparam int HEAD_RESET_AFTER = 100;
 +  localparam int CONFIG_READS = 16;
++  localparam int SNAPSHOT_MARGIN = 4;
 +
-+  task automatic run_fabric_reset_head();
++  // CTRL reads 0 until the first snapshot and 1 from then on
++  task automatic check_restore_reads();
++    longint release_ps;
++    int     restored_at;
++    release_ps = picoseconds(u_ahb.release_time);
++    restored_at = 0;
++    /*verilator unroll_disable*/
++    foreach (u_ahb.burst_data[n]) begin
++      int          after;
++      logic [31:0] expected;
++      after = int'((picoseconds(u_ahb.burst_times[n]) - release_ps + HCLK_PS - 1) / HCLK_PS);
++      if (restored_at == 0 && u_ahb.burst_data[n] === 32'h1) restored_at = after;
++      expected = (restored_at > 0 || after > FIRST_SNAPSHOT_CYCLES + SNAPSHOT_MARGIN) ? 32'h1 : 32'h0;
++      if (u_ahb.burst_data[n] !== expected) begin
++        fail($sformatf("CTRL reads %h %0d hclk cycles after hresetn rose, %h expected", u_ahb.burst_data[n],
++                       after, expected));
++        break;
++      end
++    end
++    if (restored_at > 0)
++      $display("CTRL read %0d times from the first cycle after the fabric reset, 1 from %0d hclk cycles after hresetn rose",
++               u_ahb.burst_data.size(), restored_at);
++    else $display("CTRL read %0d times from the first cycle after the fabric reset, never 1", u_ahb.burst_data.size());
++  endtask
++
++  task automatic run_fabric_reset_head(input bit release_write);
 +    int          base;
 +    int          outputs_before;
 +    logic [31:0] data;
@@ -167,7 +196,10 @@
 +    if (outputs_before >= HEAD_RESET_BEFORE) fail("bench: every subcarrier left before the fabric reset");
 +
 +    fork
-+      u_ahb.fabric_reset_reads(FABRIC_RESET_CYCLES, CTRL_ADDRESS, CONFIG_READS);
++      begin
++        if (release_write) u_ahb.fabric_reset_access(FABRIC_RESET_CYCLES, CTRL_ADDRESS, 32'h1, data);
++        else u_ahb.fabric_reset_reads(FABRIC_RESET_CYCLES, CTRL_ADDRESS, CONFIG_READS);
++      end
 +      begin
 +        wait (hresetn === 1'b0);
 +        wait (hresetn === 1'b1);
@@ -177,27 +209,35 @@
 +      end
 +    join
 +
-+    // CTRL reads its reset value in every read after the reset
-+    /*verilator unroll_disable*/
-+    foreach (u_ahb.burst_data[n]) begin
-+      if (u_ahb.burst_data[n] !== 32'h0) begin
-+        fail($sformatf("CTRL reads %h in read %0d after the fabric reset", u_ahb.burst_data[n], n));
-+        break;
-+      end
++    // configuration after the reset
++    if (release_write) begin
++      if (data !== 32'h1) fail($sformatf("CTRL reads %h in the first access after the fabric reset", data));
++      poll_status(PENDING, 1'b0, "the end of the transfer of the CTRL write");
++    end else begin
++      check_restore_reads();
 +    end
-+    $display("CTRL read %0d times from the first cycle after the fabric reset", u_ahb.burst_data.size());
-+    expect_register(HEAD_D_ADDRESS, 32'h0, "HEAD_D after the fabric reset");
-+    expect_register(CTRL_ADDRESS, 32'h0, "CTRL after the fabric reset");
++    expect_register(CTRL_ADDRESS, 32'h1, "CTRL after the fabric reset");
++    expect_register(HEAD_D_ADDRESS, {17'b0, head_d}, "HEAD_D after the fabric reset");
 +    read_register(STATUS_ADDRESS, data);
 +    if (data[RUNNING] !== 1'b1 || data[CONFIG_VALID] !== 1'b1 || data[PENDING] !== 1'b0)
 +      fail($sformatf("STATUS %h after the fabric reset, running with no transfer expected", data));
++
++    // CTRL rewritten with its own value, which sends HEAD_D along with it
++    if (!release_write) begin
++      u_ahb.write(CTRL_ADDRESS, 32'h1);
++      poll_status(PENDING, 1'b0, "the end of the transfer of the CTRL write");
++      $display("CTRL written again with %0d of %0d subcarriers complete", completions,
++               HEAD_RESET_BEFORE + HEAD_RESET_AFTER);
++      if (completions >= HEAD_RESET_BEFORE + HEAD_RESET_AFTER)
++        fail("bench: every subcarrier complete before the CTRL write was sent");
++    end
 +
 +    wait_outputs();
 +    out_ready_mode = 0;
 +    $display("%0d subcarriers out after the fabric reset",
 +             outputs_checked - outputs_checked_at_reset - outputs_before);
-+    expect_register(CTRL_ADDRESS, 32'h0, "CTRL at the end");
-+    expect_register(HEAD_D_ADDRESS, 32'h0, "HEAD_D at the end");
++    expect_register(CTRL_ADDRESS, 32'h1, "CTRL at the end");
++    expect_register(HEAD_D_ADDRESS, {17'b0, head_d}, "HEAD_D at the end");
 +    check_counters();
 +  endtask
 +
@@ -208,6 +248,7 @@
 +  // a watchdog of its own.
 +  typedef struct {
 +    bit fabric_reset;
++    bit release_write;
 +    int symbol;
 +    int est_gap;
 +  } fault_case_t;
@@ -221,16 +262,16 @@
 +    if (test_name == "recurring_index") begin
 +      if (!$value$plusargs("symbol=%d", symbol)) symbol = SLOTS;
 +      if (!$value$plusargs("est_gap=%d", est_gap)) est_gap = 0;
-+      cases.push_back('{1'b0, symbol, est_gap});
++      cases.push_back('{1'b0, 1'b0, symbol, est_gap});
 +    end else if (test_name == "fabric_reset_head") begin
-+      cases.push_back('{1'b1, 0, 0});
++      cases.push_back('{1'b1, $test$plusargs("release_write") != 0, 0, 0});
 +    end else begin
-+      cases.push_back('{1'b0, 64, 0});
-+      cases.push_back('{1'b0, 48, 0});
-+      cases.push_back('{1'b0, 1, 0});
-+      cases.push_back('{1'b0, 1, 50});
-+      cases.push_back('{1'b1, 0, 0});
-+      cases.push_back('{1'b1, 0, 0});
++      cases.push_back('{1'b0, 1'b0, 64, 0});
++      cases.push_back('{1'b0, 1'b0, 48, 0});
++      cases.push_back('{1'b0, 1'b0, 1, 0});
++      cases.push_back('{1'b0, 1'b0, 1, 50});
++      cases.push_back('{1'b1, 1'b0, 0, 0});
++      cases.push_back('{1'b1, 1'b1, 0, 0});
 +    end
 +
 +    /*verilator unroll_disable*/
@@ -242,9 +283,13 @@
 +      end
 +      out_ready_mode = 0;
 +      est_gap_percent = 0;
-+      if (cases[n].fabric_reset) begin
++      if (cases[n].fabric_reset && cases[n].release_write) begin
++        $display("case %0d at cycle %0d: fabric reset in head mode, CTRL written in the first cycle after it",
++                 n + 1, cycle);
++        run_fabric_reset_head(1'b1);
++      end else if (cases[n].fabric_reset) begin
 +        $display("case %0d at cycle %0d: fabric reset in head mode", n + 1, cycle);
-+        run_fabric_reset_head();
++        run_fabric_reset_head(1'b0);
 +      end else begin
 +        $display("case %0d at cycle %0d: recurring index, symbols of %0d, est_gap %0d", n + 1, cycle,
 +                 cases[n].symbol, cases[n].est_gap);
@@ -256,7 +301,7 @@
    task automatic run_registers();
      logic [31:0] data;
      logic [11:0] unmapped [] = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h404,
-@@ -2887,6 +3094,7 @@
+@@ -2887,6 +3139,7 @@
          watchdog_cycles = 40_000;
          run_registers();
        end
