@@ -497,3 +497,18 @@ copy with one checksum changed. ``gds-xor`` (``flow/checks/gds_xor.py``)
 compares two GDS files layer by layer in KLayout's deep mode, and
 ``gds-xor-negative`` must report a wire moved by 100 nm in a copy of the
 tile's GDS.
+
+Checks of releases 1.2 and 2.2
+------------------------------
+
+The ``r12-`` targets of ``flow/node/r12.mk`` run the ten-tile node's checks
+on release 1.2's layout (``build/qrd_node_r12/final.def``), and the ``r22-``
+targets of ``flow/node16/r22.mk`` run the derivative's checks, the spare
+check among them (``r22-spares-check``, ``r22-spares-check-negative``), on
+release 2.2's (``build/qrd_node16_r22/final.def``). They write under
+``build/checks_node_r12``, ``build/checks_node16_r22`` and the matching
+``scan_node`` and ``flat_node`` folders. The X check, the equivalence proof
+and the flow gate read each release's patched copy of the RTL
+(``build/qrd_node_r12/src``, ``build/qrd_node16_r22/src``).
+``r12-lef-check`` compares release 1.2's abstract with release 1.0's, and
+``r22-lef-check`` release 2.2's with release 2.0's.
