@@ -49,7 +49,11 @@ R12_VARS = NODE_BUILD=$(R12_BUILD) NODE_SOURCES="$(R12_SOURCES)" \
   CI_NODE=$(CI_REAL)/qrd_node_r12 GATE_UNREAD_NODE="$(call ci_unread,$(R12_CONFIG))" \
   VIEWS_CONFIG=$(R12_CONFIG) LIBERTY_CHECK_BUILD=$(R12_CHECKS)/liberty \
   RELEASE_AS_NODE=1 NODE16_AS_NODE=1
-R12 = $(MAKE) --no-print-directory $(R12_VARS)
+# layout settings: release 1.0's, and the routed stage gives port registers
+# whose clock comes early a clock buffer, as revision 2.1's does
+R12_LAYOUT_ENV = NODE_PORT_SKEW=1
+
+R12 = $(R12_LAYOUT_ENV) $(MAKE) --no-print-directory $(R12_VARS)
 
 .PHONY: r12-synth r12-floorplan r12-place r12-cts r12-groute r12-route r12-gds r12-signoff
 r12-synth r12-floorplan r12-place r12-cts r12-groute r12-route r12-gds: $(R12_RTL_STAMP)
