@@ -261,9 +261,10 @@ The counters live in the core domain, are 32 bits and wrap. A read returns
 the most recent snapshot that the core has sent, which is at most 64 clk
 cycles old. STATUS bits 0 to 3 come from the same snapshot. After a fabric
 reset they read their reset values until the first snapshot arrives, at most
-8 hclk cycles after ``hresetn`` rises, and that snapshot is taken after the
-reset, so it too is at most 64 clk cycles old. The bounds in clk and hclk
-cycles hold at the rated periods, clk 709 ps and hclk 2.0 ns. CORE_RESET is
+8 hclk cycles after ``hresetn`` rises while the core is out of reset, and
+that snapshot is taken after the reset, so it too is at most 64 clk cycles
+old. The bounds in clk and hclk cycles hold at the rated periods, clk 709 ps
+and hclk 2.0 ns. CORE_RESET is
 high while the core is in reset as seen from hclk, and PENDING while a
 configuration or command transfer to the core has not been acknowledged.
 
@@ -384,17 +385,19 @@ when the core reset begins is dropped.
 
 A fabric reset (``hresetn`` alone) returns every register to its reset value
 and ends any transfer in flight. The core side clears its end of the
-transfer and keeps its state, its configuration included, and the core keeps
-running. The first status snapshot after the reset settles the
-configuration. If the node is running, CTRL and HEAD_D take the core's HEAD
-and d from it, except a register written since the reset, which keeps the
-written value, and nothing is sent. If the node is stopped, or the core has
-no configuration, the registers are sent to the core as after a core reset.
-From then on CTRL and HEAD_D read the configuration that the core uses.
-Until then they read 0, and a transfer that a write starts waits for the
-snapshot, so that it carries the written registers and the core's values of
-the others. The first AHB transfer in the cycle after ``hresetn`` rises is
-accepted.
+transfer and keeps its state, and the core keeps running. The first status
+snapshot after the reset settles the configuration. If the node is running,
+CTRL and HEAD_D take the core's HEAD and d from it, except a register
+written since the reset, which keeps the written value, and nothing is sent
+unless a write asks for it. If the node is stopped, or the core has no
+configuration, the registers are sent to the core as after a core reset,
+with their reset values where they were not written, so software writes
+CTRL and HEAD_D again before START. Either way, from then on CTRL and HEAD_D
+read the configuration that the core uses. Until then they read 0 unless
+written since the reset, and a transfer that a write starts waits for the
+snapshot. With the core in reset, the snapshot and such a transfer wait
+until the core leaves it. The first AHB transfer in the cycle after
+``hresetn`` rises is accepted.
 
 The two resets together act as both. No port accepts a transfer while the
 logic behind it is in reset.
