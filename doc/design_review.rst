@@ -21,7 +21,10 @@ r21_route_01). Rows P1 to P5 come from a review of the repair of releases
 1.2 and 2.2 (plan, section Releases 1.2 and 2.2), its RTL and the interface
 specification's new text, before the layouts were signed off. The reviewer
 worked the cases in a directed bench of their own against the patched RTL,
-and checked that the same bench fails on release 1.1's RTL.
+and checked that the same bench fails on release 1.1's RTL. Row P6 comes
+from a second review of the fabric side after the fix of P1, with 991 reset
+and write timings in the same bench, none of which sent a running core a
+HEAD or d that it did not have.
 
 .. list-table::
    :header-rows: 1
@@ -489,4 +492,15 @@ and checked that the same bench fails on release 1.1's RTL.
      - None needed; the specification says the registers are sent, not how
        often.
      - the locked ``reset`` run (both resets in each order)
+   * - P6
+     - After the fix of P1 the Resets text said the core keeps its
+       configuration and a write's transfer carries the core's values of the
+       registers not written. Both hold only while the node runs. A stopped
+       node is sent the reset values of the registers not written, and the
+       first snapshot comes only once the core is out of reset.
+     - low
+     - The Resets and Register map text states the stopped case, that
+       software writes CTRL and HEAD_D again before START, and the wait for
+       a core in reset.
+     - interface specification, Resets; the locked ``reset`` run
 
