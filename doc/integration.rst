@@ -423,8 +423,8 @@ What differs from release 2.0:
   unread. Spare flops of the spine, the bank strip and the southeast hang on
   ungated ``clk`` leaves, those of the fabric side and the north strip on
   ``hclk`` leaves. The spare report gives each spare's cell, place and clock.
-  A later fix of the node is made in metal alone with these cells, as a new
-  release of this macro with the same base layers.
+  They serve a fix small enough for metal alone; the repair of release 2.2
+  was too large for them and came as a new layout.
 - Scan. The 16 ``clk`` chains hold 9,341 or 9,342 flops each (release 2.0:
   8,609 to 12,388), so a full load takes 9,342 shift cycles, about 93 us at
   the 10 ns shift clock, against 12,388 (124 us). Chain 16 (``hclk``) holds
@@ -448,6 +448,33 @@ power at TT on the workload                450.2 mW, 415.2 mW of it in the      
                                            tiles and SRAMs (estimate)
 static drop, VDD and VSS                   1.68% and 1.46%                      run r21_route_01
 =========================================  ===================================  ===========================
+
+Releases 1.2 and 2.2
+--------------------
+
+Releases 1.2 (ten tiles) and 2.2 (sixteen tiles) replace releases 1.1 and
+2.1. Their ports, port budgets, pin positions, outlines, clocks, resets and
+supply schemes are those of the releases they replace, and each LEF's pins
+and outline equal those of release 1.0 and 2.0 (``make r12-lef-check``,
+``make r22-lef-check``). Both were laid out again from the repaired RTL, so
+the GDS, Liberty views, netlist and SPEF are new. ``make r12-views`` and
+``make r22-views`` write them into ``build/qrd_node_r12/views`` and
+``build/qrd_node16_r22/views``, with release 2.1's spare report for 2.2.
+The ID register reads as before, so software tells the releases apart only
+by the macro it was given.
+
+What changes at the ports (interface specification, sections Alignment of
+the two streams and Resets):
+
+- A beat 0 whose slot holds its index with R/z complete, and a row whose
+  slot holds its index with all eight antennas, wait until the slot is
+  freed, as the first of the next subcarrier of that index. Releases 1.1
+  and 2.1 wrote them into the earlier subcarrier. A row for an antenna
+  already in the slot is a duplicate only until the slot's eighth antenna.
+- After a fabric reset alone, a running core keeps its configuration and
+  CTRL and HEAD_D read it back from the first status snapshot. A stopped
+  core is sent the registers, as after a core reset. Releases 1.1 and 2.1
+  sent the reset values to a running core.
 
 Known limitations
 -----------------
