@@ -14,9 +14,10 @@ M8 and M9 is fed directly from bumps.
 The ports, beat formats, register map and reset behaviour are defined in the
 Diepholzan-QRD interface specification. With ten tiles the goal is at most
 60 clk cycles a subcarrier, and the node bench measures 50.22 on its
-workload. This guide describes release 1.1, which adds a counter clear
-command to release 1.0 (section Release 1.1) and keeps its ports, pins and
-outline.
+workload. This guide describes release 1.2, which keeps the ports, pins and
+outline of releases 1.0 and 1.1, adds release 1.1's counter clear command
+(section Release 1.1) and mends two faults at the ports (section Releases
+1.2 and 2.2).
 
 Figures of the current layout
 -----------------------------
