@@ -73,6 +73,19 @@ read_db $::env(GATE_DB)
 set block [ord::get_db_block]
 puts "flow gate: $design, $stage database $::env(GATE_DB)"
 
+# parasitics
+# extracted ones of a routed database, read ahead of the constraints as in
+# the routed stage, since the port budgets count from a register's clock
+# arrival when the SDC is read; or estimates from the placement
+if {$routed} {
+  foreach role $corners {
+    read_spef -corner $role $::env(GATE_SPEF)
+  }
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
 # constraints
 # a name that matches nothing leaves its constraint out with a warning only,
 # so every warning of read_sdc counts
@@ -91,17 +104,6 @@ if {[catch {tee -quiet -variable sdc_log [list read_sdc $::env(GATE_SDC)]} messa
     }
   }
   judge sdc $sdc_warnings 0
-}
-
-# parasitics
-# extracted ones of a routed database, or estimates from the placement
-if {$routed} {
-  foreach role $corners {
-    read_spef -corner $role $::env(GATE_SPEF)
-  }
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
 }
 
 # output budgets
