@@ -477,6 +477,25 @@ the two streams and Resets):
   core is sent the registers, as after a core reset. Releases 1.1 and 2.1
   sent the reset values to a running core.
 
+Release 2.2's figures below replace those of revision 2.1. Its spare clusters
+are those of revision 2.1, with the same stock; the spare report of its views
+gives their cells and places.
+
+=========================================  ===================================  ===========================
+figure                                     value                                source
+=========================================  ===================================  ===========================
+setup, worst of SS, TT and FF, both modes  +14.3 ps (SS)                        run r22_route_01
+hold, worst of SS, TT and FF, both modes   +4.6 ps (TT)                         run r22_route_01
+clock skew, port skew, clock slew          84.3 ps, 25.5 ps, 25.3 ps            run r22_route_01
+cells outside the tiles and SRAMs          76,236 with 1,429 spares             run r22_route_01
+                                           (11,492 um2)
+power at TT on the workload                449.1 mW, 415.2 mW of it in the      run r22_route_01
+                                           tiles and SRAMs (estimate)
+static drop, VDD and VSS                   1.42% and 1.46%                      run r22_route_01
+scan chains                                16 of 9,345 or 9,346 flops on        run r22_route_01
+                                           ``clk``, 195 on ``hclk``
+=========================================  ===================================  ===========================
+
 Known limitations
 -----------------
 

@@ -84,3 +84,10 @@ r21_route_01,node16_r21,signoff,0.0,0,6.9,,0,76369,11885.6,2363ffa,final layout 
 r21_route_01,node16_r21,release,0.0,0,6.9,,0,76369,11885.6,2363ffa,same layout: signoff run --release SIGNOFF PASS 30 checks in 48 min at 14 jobs
 ci_02,all,signoff,,,,,,,,2363ffa,workspace on the GDS without time stamps: make signoff-eco1 SIGNOFF_JOBS=12 passed in 66 min (1.0 node SIGNOFF PASS 30 and ECO 1 SIGNOFF PASS 31 with own checks and equivalence); tile sign-off SIGNOFF PASS 28
 ci_02,all,rebuild,,,,,,,,2363ffa,clean clone after CI: every release's final DEF and GDS rebuilt equal to runs/releases.sha256 (10 of 10)
+port_faults_01,node_r12,function,,,,,,,,780899e,bench run port_faults fails on release 1.1's RTL (case 1) and passes with the repair at 10 and 16 tiles; locked clear run fails under the new rule and is pending
+tile_signoff_03,tile,signoff,,,,,0,,,46229f7,tile sign-off on a rebuilt machine: SIGNOFF PASS 28 checks; final DEF and GDS equal to runs/releases.sha256
+r12_route_01,node_r12,route,0.0,0,3.7,,0,,,820a039,trial 1: repair without the snapshot's HEAD and d; layout checks pass but one pin over the slew limit at SS (325.3 ps against 320)
+r12_route_01,node_r12,signoff,0.0,0,7.9,,0,62823,9665.9,780899e,trial 3: repair with the snapshot's HEAD and d and the slew swap; signoff FAIL on port skew 41.2 ps at SS (five chain-out registers) and the locked clear run under gatesim coverage mutants
+r22_route_01,node16_r22,route,0.0,0,6.5,,0,,,820a039,trial 1: repair without the snapshot's HEAD and d; every layout check of the sign-off passes
+r22_route_01,node16_r22,signoff,14.3,0,4.6,,0,76236,11491.8,2cacb7a,trial 2: signoff run --record SIGNOFF OPEN 25 checks passed in 63 min; open bench gatesim coverage mutants on the locked clear run
+ci_03,all,ci,,,,,,,,749332e,.ci/run from an empty HOME on a clean clone: pass in 51 min sharing the machine with both node sign-offs and stopped about 4 min; d1fda67 failed at release 2.2's flow gate (-15.85 ps with the SDC read before the parasitics)
