@@ -22,31 +22,27 @@ outline of releases 1.0 and 1.1, adds release 1.1's counter clear command
 Figures of the current layout
 -----------------------------
 
-The figures below come from the full sign-off of the release 1.1 layout
-(run eco_01, the ECO on the layout of run node_route_04) and of the tile
-(run tile_route_02), and from the project's own checks of the same layouts.
+The figures below come from the full sign-off of the release 1.2 layout (run
+r12_route_01) and of the tile (run tile_route_02, signed off again on the
+same GDS in run tile_signoff_03), and from the project's own checks of the
+same layouts. SRAM figures are estimates.
 
 =========================================  ===================================  ===========================
 figure                                     value                                source
 =========================================  ===================================  ===========================
-outline, bounding box                      481.2 x 514.1 um (247,400 um2)       run node_route_04
-notch, southwest quarter                   240.6 x 257.0 um                     run node_route_04
+outline, bounding box                      481.2 x 514.1 um (247,400 um2)       run r12_route_01
+notch, southwest quarter                   240.6 x 257.0 um                     run r12_route_01
 tile outline                               110.6 x 91.5 um                      run tile_route_02
-setup, worst of SS, TT and FF, both modes  0.0 ps (a scan lockup latch that     run eco_01
+setup, worst of SS, TT and FF, both modes  0.0 ps (a scan lockup latch that     run r12_route_01
                                            borrows)
-worst setup that borrows nothing, SS       +21.0 ps (``chain_out_ready``)       run eco_01
-hold, worst of SS, TT and FF, both modes   +1.2 ps (SS)                         run eco_01
-tightest scatter or gather stage, flat     +126.8 ps setup at SS (gather 1)     run eco_01
-clk arrival at the registers (mean)        447.5 ps SS, 326.1 ps TT, 258.1 ps   run eco_01
-                                           FF
-hclk arrival at the registers (mean)       92.8 ps SS, 68.8 ps TT, 55.1 ps      run eco_01
-                                           FF
-clock skew, port skew, clock slew          67.3 ps, 28.5 ps, 25.0 ps            run eco_01
-router violations, DRC deck violations     0, 0                                 run eco_01
-cells outside the tiles and SRAMs          54,041 (8,558 um2)                   run eco_01
-power at TT on the workload                317.0 mW, 293.2 mW of it in the      run eco_01
+hold, worst of SS, TT and FF, both modes   +7.9 ps (FF)                         run r12_route_01
+tightest scatter or gather stage, flat     +10.3 ps setup at SS (gather 1)      run r12_route_01
+clock skew, port skew, clock slew          60.6 ps, 23.7 ps, 29.0 ps            run r12_route_01
+router violations, DRC deck violations     0, 0                                 run r12_route_01
+cells outside the tiles and SRAMs          62,828 (9,666 um2)                   run r12_route_01
+power at TT on the workload                317.9 mW, 293.2 mW of it in the      run r12_route_01
                                            tiles and SRAMs (estimate)
-static drop, VDD and VSS                   1.33% and 1.64%                      run eco_01
+static drop, VDD and VSS                   1.33% and 1.64%                      run r12_route_01
 tile setup at SS and hold at FF            +24.7 ps and +9.6 ps                 run tile_route_02
 tile power at TT on its workload           20.31 mW                             run tile_route_02
 tile static drop                           0.20%                                run tile_route_02
@@ -203,11 +199,14 @@ is then stopped, and both inputs accept and discard all beats until software
 writes START.
 
 A fabric reset alone returns all registers to their reset values and ends any
-transfer in flight. The core keeps running and keeps its state, and waits for
-the configuration, which the fabric side sends with the reset values once it
-leaves reset. The first AHB transfer in the cycle after ``hresetn`` rises is
-accepted. STATUS and the counters read their reset values until the first
-status snapshot arrives, at most 8 hclk cycles after ``hresetn`` rises.
+transfer in flight. The core keeps running and keeps its state. The first
+status snapshot after the reset, at most 8 hclk cycles after ``hresetn``
+rises while the core is out of reset, gives a running core's HEAD and d back
+to CTRL and HEAD_D, and a stopped core is sent the registers, so software
+writes CTRL and HEAD_D again before START (interface specification,
+Resets). The first AHB transfer in the cycle after ``hresetn`` rises is
+accepted. STATUS and the counters read their reset values until that
+snapshot arrives.
 
 The two resets together act as both. No port accepts a transfer while the
 logic behind it is in reset.
