@@ -31,4 +31,6 @@ coverage and mutants open on the locked counter clear run, the three
 equivalence proofs passed, and every negative failed as it must. The final
 DEFs of both releases built on the clone equal the workspace's byte for
 byte, and runs/releases.sha256.
-The time alone on the machine was not measured; the aim is 30 minutes.
+A third rehearsal, on 7d115d4 with only documents, run records and the
+pending rows' reasons changed since, passed alone on the machine in 38
+minutes, over the aim of 30.

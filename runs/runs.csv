@@ -92,3 +92,4 @@ r22_route_01,node16_r22,route,0.0,0,6.5,,0,,,820a039,trial 1: repair without the
 r22_route_01,node16_r22,signoff,14.3,0,4.6,,0,76236,11491.8,2cacb7a,trial 2: signoff run --record SIGNOFF OPEN 25 checks passed in 63 min; open bench gatesim coverage mutants on the locked clear run
 ci_03,all,ci,,,,,,,,749332e,.ci/run from an empty HOME on a clean clone: pass in 51 min sharing the machine with both node sign-offs and stopped about 4 min; d1fda67 failed at release 2.2's flow gate (-15.85 ps with the SDC read before the parasitics)
 r12_route_01,node_r12,signoff,0.0,0,7.9,,0,62828,9666.3,2cacb7a,trial 4: port-register clock buffers; signoff run --record SIGNOFF OPEN 25 checks passed in 39 min; open bench gatesim coverage mutants on the locked clear run
+ci_03,all,ci,,,,,,,,7d115d4,.ci/run from an empty HOME on a clean clone, alone on the machine: pass in 38 min
