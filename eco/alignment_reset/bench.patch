@@ -56,7 +56,7 @@
      stall_run = 0;
      stall_cycles = 0;
      longest_stall = 0;
-@@ -597,7 +632,10 @@
+@@ -598,7 +633,10 @@
      end
      token = expected_out[0];
      s = tokens[token];
@@ -68,7 +68,7 @@
        expected = head_expect[s.vector * CHAIN_BEATS + out_beat];
        saturated = head_sat[s.vector][0];
      end else begin
-@@ -628,10 +666,12 @@
+@@ -630,10 +668,12 @@
    endtask
  
    // out ready pattern, always high in mode 0, long random stalls in mode 1,
@@ -82,7 +82,7 @@
      if (out_ready_left == 0) begin
        out_ready_high = !out_ready_high;
        if (out_ready_high) out_ready_left = 1 + (chance(30) ? draw(150) : draw(12));
-@@ -1559,6 +1599,218 @@
+@@ -1561,6 +1601,218 @@
      start_node();
    endtask
  
@@ -301,7 +301,7 @@
    task automatic run_registers();
      logic [31:0] data;
      logic [11:0] unmapped [] = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h404,
-@@ -2887,6 +3139,7 @@
+@@ -3002,6 +3254,7 @@
          watchdog_cycles = 40_000;
          run_registers();
        end
