@@ -23,9 +23,10 @@ Figures of the current layout
 -----------------------------
 
 The figures below come from the full sign-off of the release 1.2 layout (run
-r12_route_01) and of the tile (run tile_route_02, signed off again on the
-same GDS in run tile_signoff_03), and from the project's own checks of the
-same layouts. SRAM figures are estimates.
+r12_route_01, SIGNOFF PASS in run make_signoff_02) and of the tile (run
+tile_route_02, signed off again on the same GDS in run make_signoff_02), and
+from the project's own checks of the same layouts. SRAM figures are
+estimates.
 
 =========================================  ===================================  ===========================
 figure                                     value                                source

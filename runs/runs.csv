@@ -93,3 +93,5 @@ r22_route_01,node16_r22,signoff,14.3,0,4.6,,0,76236,11491.8,2cacb7a,trial 2: sig
 ci_03,all,ci,,,,,,,,749332e,.ci/run from an empty HOME on a clean clone: pass in 51 min sharing the machine with both node sign-offs and stopped about 4 min; d1fda67 failed at release 2.2's flow gate (-15.85 ps with the SDC read before the parasitics)
 r12_route_01,node_r12,signoff,0.0,0,7.9,,0,62828,9666.3,2cacb7a,trial 4: port-register clock buffers; signoff run --record SIGNOFF OPEN 25 checks passed in 39 min; open bench gatesim coverage mutants on the locked clear run
 ci_03,all,ci,,,,,,,,7d115d4,.ci/run from an empty HOME on a clean clone, alone on the machine: pass in 38 min
+clear_run_01,node_r12,bench,,,,,,,,efbf1bd,counter clear run adapted to the alignment rule: BENCH PASS on 1.2 2.2 1.1 2.1 and BENCH FAIL on 1.0's RTL; signoff --only lock design bench coverage mutants PASS on both releases
+make_signoff_02,all,signoff,,,,,0,,,efbf1bd,make signoff on a clean clone: exit 0 in 176 min; SIGNOFF PASS tile 28 checks and releases 1.2 and 2.2 30 checks each; every release's DEF and GDS equal to runs/releases.sha256
