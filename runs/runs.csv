@@ -95,3 +95,4 @@ r12_route_01,node_r12,signoff,0.0,0,7.9,,0,62828,9666.3,2cacb7a,trial 4: port-re
 ci_03,all,ci,,,,,,,,7d115d4,.ci/run from an empty HOME on a clean clone, alone on the machine: pass in 38 min
 clear_run_01,node_r12,bench,,,,,,,,efbf1bd,counter clear run adapted to the alignment rule: BENCH PASS on 1.2 2.2 1.1 2.1 and BENCH FAIL on 1.0's RTL; signoff --only lock design bench coverage mutants PASS on both releases
 make_signoff_02,all,signoff,,,,,0,,,efbf1bd,make signoff on a clean clone: exit 0 in 176 min; SIGNOFF PASS tile 28 checks and releases 1.2 and 2.2 30 checks each; every release's DEF and GDS equal to runs/releases.sha256
+ci_04,all,ci,,,,,,,,38532b4,.ci/run from an empty HOME on a clean clone alone on the machine: pass in 42 min; mutants of both releases measured (2.2's 2237 s set the length)
